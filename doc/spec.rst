@@ -765,8 +765,26 @@ unit's gate opens on the unit's own activity and stays open for a linger
 of 1 to 8 cycles, so every valid and credit register of the unit is back at
 zero before its clock stops. The link units, the sequencer, the command
 arbiter and the transmit selection run on the free clock, and the links'
-queue entries, the region-table words and the result-buffer entries load
-through gates of their own. Every gate's test enable is ``scan_en``.
+queue entries and the result-buffer entries load through gates of their
+own. Every gate's test enable is ``scan_en``.
+
+Because a unit's gate is clocked several hundred picoseconds before the
+unit's registers, its enable comes straight from a register on the free
+clock. That register is set one cycle ahead by a wake condition, so a gate
+opens one cycle after its wake and closes one cycle after its linger ends.
+All work in the top starts from a flit in a link input register, which
+reaches the link's local queue one cycle later, or from the sequencer
+leaving idle, which only a command taken from a local queue does. The
+region tables wake on link traffic (a flit in an input register, a local
+queue not empty, or a dispatch unit active) and the other five units also
+while the sequencer is not idle. An assertion in every gate checks in each
+bench run that the gate is open in every cycle in which its unit's activity
+is high.
+
+The region-table words are registers with a load enable, not words behind
+gates of their own. Their gates would sit on the table's gated branch, about
+200 ps ahead of the registers that decode the loads, and the header match
+that decides a load does not fit in what is left of the cycle (run 012).
 
 While idle, the trunk and branches up to the gates, about 1,900 ungated
 flops (3% of the macro's 62,700) and leakage remain. We expect that to come

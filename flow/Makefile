@@ -15,7 +15,7 @@ tile_results := $(BUILD)/results/asap7/emt_tile/base
 top_results := $(BUILD)/results/asap7/emt_top/base
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-final tile-views \
-        top-synth top-floorplan top-global-place top-place final \
+        top-synth top-floorplan top-global-place top-place top-global-route final \
         check-tile check-top early-tile early-top ci clean-tile clean-top
 
 $(BUILD):
@@ -70,7 +70,15 @@ top-place: tile-views
 final: | $(BUILD)
 	$(call orfs,emt_tile) finish
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile tile-views VIEW_SOURCE=6_final
+	$(call orfs,emt_top) cts
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile top-global-route
 	$(call orfs,emt_top) finish
+
+# The top's global route runs its own step (flow/emt_top/global_route.tcl)
+top-global-route: $(top_results)/5_1_grt.odb
+
+$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb $(FLOW_DIR)/emt_top/global_route.tcl
+	$(call orfs,emt_top) run RUN_SCRIPT=$(FLOW_DIR)/emt_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Floorplan and scan targets, on the latest placed database of a level
 check-tile check-top: check-%:

@@ -24,5 +24,9 @@ if {[string index $stage 0] >= 4} {
 
 set corner $::env(CORNERS)
 set_clock_latency -source 0 [all_clocks]
+
+# The constraints' 5 fF output load would be counted into every clock-to-output arc, on top of the load that the
+# top puts on the view's table, so it is taken off here.
+set_load 0 [all_outputs]
 write_timing_model -library_name emt_tile_$corner $::env(VIEW_DIR)/emt_tile_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/emt_tile.lef

@@ -52,7 +52,8 @@ module emt_link #(
 
   input  logic [15:0] pitch,
   output logic        cut_packet,
-  output logic        unexpected_packet
+  output logic        unexpected_packet,
+  output logic        flit_present
 );
 
   // link input registers, never gated
@@ -96,6 +97,7 @@ module emt_link #(
   end
 
   assign live = out_ready && peer_ready;
+  assign flit_present = flit_valid;
 
   emt_link_receiver #(
     .EDGE (EDGE)

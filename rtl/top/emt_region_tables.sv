@@ -8,7 +8,6 @@ module emt_region_tables
 (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        scan_en,
   input  logic                        clear,
 
   // store events from the four links
@@ -42,9 +41,10 @@ module emt_region_tables
   output logic                        run_table_full
 );
 
-  // Table words are written through one clock gate each, since a record moves a whole suffix of a run's cells
-  // to the same new end. Words carry no reset, because a run's words are all written when it opens and the words
-  // of runs that are not valid are never used.
+  // Table words are registers with a load enable rather than words behind clock gates of their own. A gate would
+  // be clocked well ahead of the registers that decode its load, and the header match is too deep for that. Words
+  // carry no reset, because a run's words are all written when it opens and the words of runs that are not valid
+  // are never used.
 
   // home region
   logic       home_header;
@@ -97,15 +97,14 @@ module emt_region_tables
   end
 
   for (genvar slot = 0; slot < 16; slot++) begin : gen_home_cell
-    emt_load_register #(
-      .WIDTH (9)
-    ) u_end (
-      .clk      (clk),
-      .scan_en  (scan_en),
-      .load     (home_reset || (home_store && home_suffix[slot])),
-      .data_in  (home_end_next),
-      .data_out (home_cell_end[slot])
-    );
+    logic [8:0] cell_end;
+
+    always_ff @(posedge clk) begin
+      if (home_reset || (home_store && home_suffix[slot]))
+        cell_end <= home_end_next;
+    end
+
+    assign home_cell_end[slot] = cell_end;
   end
 
   // halo regions, one per link
@@ -190,48 +189,40 @@ module emt_region_tables
       assign extending = halo_header[region] && continues_run[region] && (last_run[region] == 2'(run));
       assign storing = halo_store[region] && (last_run[region] == 2'(run));
 
-      emt_load_register #(
-        .WIDTH (22)
-      ) u_fields (
-        .clk      (clk),
-        .scan_en  (scan_en),
-        .load     (opening),
-        .data_in  ({region_count[region][6:0], header_source[region], link_return_hops[region],
-                    header_base[region]}),
-        .data_out ({run_first[region][run], run_source[region][run], run_return[region][run],
-                    run_base[region][run]})
-      );
+      logic [21:0] fields;
+      logic [7:0]  count;
+      logic [3:0]  last_cell;
 
-      emt_load_register #(
-        .WIDTH (8)
-      ) u_count (
-        .clk      (clk),
-        .scan_en  (scan_en),
-        .load     (opening || storing),
-        .data_in  (count_next[region]),
-        .data_out (run_count[region][run])
-      );
+      always_ff @(posedge clk) begin
+        if (opening)
+          fields <= {region_count[region][6:0], header_source[region], link_return_hops[region],
+                     header_base[region]};
+      end
 
-      emt_load_register #(
-        .WIDTH (4)
-      ) u_last_cell (
-        .clk      (clk),
-        .scan_en  (scan_en),
-        .load     (opening || extending),
-        .data_in  (header_cell[region]),
-        .data_out (run_last_cell[region][run])
-      );
+      always_ff @(posedge clk) begin
+        if (opening || storing)
+          count <= count_next[region];
+      end
+
+      always_ff @(posedge clk) begin
+        if (opening || extending)
+          last_cell <= header_cell[region];
+      end
+
+      assign {run_first[region][run], run_source[region][run], run_return[region][run], run_base[region][run]}
+             = fields;
+      assign run_count[region][run] = count;
+      assign run_last_cell[region][run] = last_cell;
 
       for (genvar slot = 0; slot < 16; slot++) begin : gen_cell
-        emt_load_register #(
-          .WIDTH (8)
-        ) u_end (
-          .clk      (clk),
-          .scan_en  (scan_en),
-          .load     (opening || (storing && suffix[region][slot])),
-          .data_in  (end_next[region]),
-          .data_out (run_cell_end[region][run][slot])
-        );
+        logic [7:0] cell_end;
+
+        always_ff @(posedge clk) begin
+          if (opening || (storing && suffix[region][slot]))
+            cell_end <= end_next[region];
+        end
+
+        assign run_cell_end[region][run][slot] = cell_end;
       end
     end
   end

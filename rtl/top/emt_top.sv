@@ -78,6 +78,7 @@ module emt_top
   logic [3:0]       transmit_ready;
   logic [3:0]       cut_packet;
   logic [3:0]       unexpected_packet;
+  logic [3:0]       flit_present;
   logic [63:0]      pitch;
 
   // relay buses, named by the link that drives them
@@ -134,7 +135,8 @@ module emt_top
     .relay_in_sent_dual  (relay_sent_dual[2]),
     .pitch               (pitch[15:0]),
     .cut_packet          (cut_packet[0]),
-    .unexpected_packet   (unexpected_packet[0])
+    .unexpected_packet   (unexpected_packet[0]),
+    .flit_present        (flit_present[0])
   );
 
   emt_link #(
@@ -181,7 +183,8 @@ module emt_top
     .relay_in_sent_dual  (relay_sent_dual[3]),
     .pitch               (pitch[31:16]),
     .cut_packet          (cut_packet[1]),
-    .unexpected_packet   (unexpected_packet[1])
+    .unexpected_packet   (unexpected_packet[1]),
+    .flit_present        (flit_present[1])
   );
 
   emt_link #(
@@ -228,7 +231,8 @@ module emt_top
     .relay_in_sent_dual  (relay_sent_dual[0]),
     .pitch               (pitch[47:32]),
     .cut_packet          (cut_packet[2]),
-    .unexpected_packet   (unexpected_packet[2])
+    .unexpected_packet   (unexpected_packet[2]),
+    .flit_present        (flit_present[2])
   );
 
   emt_link #(
@@ -275,7 +279,8 @@ module emt_top
     .relay_in_sent_dual  (relay_sent_dual[1]),
     .pitch               (pitch[63:48]),
     .cut_packet          (cut_packet[3]),
-    .unexpected_packet   (unexpected_packet[3])
+    .unexpected_packet   (unexpected_packet[3]),
+    .flit_present        (flit_present[3])
   );
 
   // unit clocks
@@ -399,7 +404,6 @@ module emt_top
   emt_region_tables u_region_tables (
     .clk              (table_clk),
     .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
     .clear            (table_clear),
     .node_header      (node_header),
     .node_home        (node_home),
@@ -1127,12 +1131,23 @@ module emt_top
   // Unit clock gates. Each opens on its unit's own activity and stays open for its linger afterwards, so every
   // valid and credit register of the unit is back at zero before its clock stops. With the links quiet only the
   // links, the sequencer, the arbiters and the tiles' ungated inputs see the clock.
+  //
+  // A gate's enable is registered, so it opens one cycle after its wake. All work starts either from a flit in a
+  // link input register, which reaches the local queues one cycle later, or from the sequencer leaving idle,
+  // which a command taken from a local queue causes. The region tables see only link traffic.
+  logic link_wake;
+  logic macro_wake;
+
+  assign link_wake = (flit_present != 4'd0) || (local_valid != 4'd0) || (dispatch_active != 4'd0);
+  assign macro_wake = link_wake || phase_force || phase_send;
+
   emt_unit_gate #(
     .LINGER (2)
   ) u_dispatch_gate (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
+    .wake      (macro_wake),
     .activity  ((local_valid != 4'd0) || (dispatch_active != 4'd0)),
     .gated_clk (dispatch_clk)
   );
@@ -1143,6 +1158,7 @@ module emt_top
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
+    .wake      (link_wake),
     .activity  ((node_header != 4'd0) || (node_record != 4'd0) || table_clear),
     .gated_clk (table_clk)
   );
@@ -1153,6 +1169,7 @@ module emt_top
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
+    .wake      (macro_wake),
     .activity  (phase_send || send_start || send_busy),
     .gated_clk (send_clk)
   );
@@ -1163,6 +1180,7 @@ module emt_top
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
+    .wake      (macro_wake),
     .activity  (phase_force || (result_valid != 8'd0) || (sum_valid != 4'd0) || force_busy || clear_busy
                 || drain_busy),
     .gated_clk (force_clk)
@@ -1174,6 +1192,7 @@ module emt_top
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
+    .wake      (macro_wake),
     .activity  (phase_compute || feeder_start || feeder_walking || feeder_config_valid),
     .gated_clk (feeder_clk)
   );
@@ -1184,6 +1203,7 @@ module emt_top
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
+    .wake      (macro_wake),
     .activity  (phase_compute || feed_valid || (tile_hold != 8'd0) || (tile_res_valid != 8'd0)
                 || (result_credit != 8'd0)),
     .gated_clk (spine_clk)
