@@ -5,7 +5,7 @@ SHELL := /usr/bin/env bash
 LEVELS := emt_tile emt_top
 JOBS ?= 4
 
-.PHONY: ci bench mutants model flow-ci early check-tile check-top place final signoff own-checks scan-shift four-state clean images
+.PHONY: ci bench mutants model flow-ci early check-tile check-top place final signoff own-checks scan-shift four-state layout-checks clean images
 
 # Everything CI runs, with one summary line
 ci:
@@ -48,16 +48,21 @@ signoff: final
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift four-state
+own-checks: scan-shift four-state layout-checks
 
 # Scan shift through every chain, on the tile and on the top with its eight tiles
 scan-shift:
 	python3 scripts/scan_shift/scan_shift.py --db $(RESULTS)/emt_tile/base/$(STAGE).odb --build build/scan/tile
 	python3 scripts/scan_shift/scan_shift.py --db $(RESULTS)/emt_top/base/$(STAGE).odb \
 	  --block-db $(RESULTS)/emt_tile/base/$(STAGE).odb --build build/scan/top
+
+# Flat timing, clock latency through the hierarchy, utilization, SLVT share, pin matching and view arcs, on the
+# final databases with the sign-off command's extraction
+layout-checks:
+	scripts/checks/run_checks.sh
 
 # Four-state simulation from power-up through reset, on the final netlists
 four-state:
