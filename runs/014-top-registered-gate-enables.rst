@@ -75,5 +75,11 @@ hold buffers               13,182          9,178
 global route overflow      70 to 85        18
 =========================  ==============  ================
 
+Scan shift on the globally routed top with its eight routed tiles::
+
+    chain 16: 8523 flops in the netlist, 8523 in the list, inverting: PASS
+    chain 17: 8523 flops in the netlist, 8523 in the list, inverting: PASS
+    SCAN SHIFT PASS: emt_top, 18 of 18 chains shift intact (build 299 s, run 33 s, total 345 s)
+
 Not done in this run: repair over all endpoints, the reset stage per tile, a flow budget for the scan ports and
 a tree that holds the gated branches together at FF. Each needs another run of the tree stage (about 45 minutes).

@@ -36,7 +36,7 @@ sign-off run. Each figure below names the run it comes from, and `runs/` has eac
 | clock insertion and skew | 600 ps and 100 ps flat (tile share 300 ps) | tile 256-372 ps at SS (view, derated); top registers about 690 ps at SS, gated branches 130 ps apart at FF | runs 011, 014 |
 | Liberty port arcs | within 10 ps of the routed netlist | 484 of 488 arcs at each corner; scan_out arcs off by 14 to 48 ps | view arcs check, run 014's session |
 | coverage | 90% of lines and branches | tile 100% and 100%, macro 99.9% and 99.5% | runs 013, 014 |
-| scan | 2 chains per tile, 2 at the top, shift intact | tile 2 x 2,882 flops routed; top 18 chains placed | run 013, scan shift script |
+| scan | 2 chains per tile, 2 at the top, shift intact | tile 2 x 2,882 flops routed; top 18 chains (2 x 8,523 in the top) after global route | runs 013, 014, scan shift script |
 | control outputs after reset | none unknown (four-state) | tile routed: none; synthesized top: scan_out unknown for one cycle during reset | run 013, four-state script |
 | idle power, IR drop of the macro, flat timing | see the specification | not measured on a routed top | |
 
