@@ -5,7 +5,7 @@ SHELL := /usr/bin/env bash
 LEVELS := emt_tile emt_top
 JOBS ?= 4
 
-.PHONY: ci bench mutants model flow-ci early check-tile check-top place final signoff own-checks scan-shift four-state layout-checks clean images
+.PHONY: ci bench mutants model flow-ci early check-tile check-top place final signoff own-checks scan-shift four-state layout-checks idle-power clean images
 
 # Everything CI runs, with one summary line
 ci:
@@ -51,7 +51,7 @@ signoff: final
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift four-state layout-checks
+own-checks: scan-shift four-state layout-checks idle-power
 
 # Scan shift through every chain, on the tile and on the top with its eight tiles
 scan-shift:
@@ -63,6 +63,11 @@ scan-shift:
 # final databases with the sign-off command's extraction
 layout-checks:
 	scripts/checks/run_checks.sh
+
+# Idle against sustained standard-cell power at TT, from gate-level runs of the workload bench (about an hour)
+idle-power:
+	scripts/power/idle_power.sh $(RESULTS)/emt_top/base/$(STAGE).v $(RESULTS)/emt_tile/base/$(STAGE).v \
+	  --top-spef $(RESULTS)/emt_top/base/$(STAGE).spef --tile-spef $(RESULTS)/emt_tile/base/$(STAGE).spef --out build/power/run
 
 # Four-state simulation from power-up through reset, on the final netlists
 four-state:

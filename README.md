@@ -38,7 +38,8 @@ sign-off run. Each figure below names the run it comes from, and `runs/` has eac
 | coverage | 90% of lines and branches | tile 100% and 100%, macro 99.9% and 99.5% | runs 013, 014 |
 | scan | 2 chains per tile, 2 at the top, shift intact | tile 2 x 2,882 flops routed; top 18 chains (2 x 8,523 in the top) after global route | runs 013, 014, scan shift script |
 | control outputs after reset | none unknown (four-state) | tile routed: none; synthesized top: scan_out unknown for one cycle during reset | run 013, four-state script |
-| idle power, IR drop of the macro, flat timing | see the specification | not measured on a routed top | |
+| idle standard-cell power | at most 15% of sustained at TT | 4.07% (estimate: synthesized top, routed tile) | idle power script, commit 3cdd28b |
+| IR drop of the macro, flat timing | see the specification | not measured on a routed top | |
 
 The throughput figures are from the macro testbench on the RTL of commit 3cdd28b, run through
 `signoff run --only bench`.
@@ -75,13 +76,14 @@ Open (each also in `signoff/pending`):
   against 600 ps flat.
 - The north and south link registers sit up to 244 um from their pins, and each output register drives its pin
   through an inverter because the scan flops have only QN.
-- Own scripts not yet run on a routed top: flat timing, clock latency through the hierarchy, idle power ratio,
-  routed pin matching. The tile's scan_out clock-to-output arcs in the views are 14 to 48 ps faster than the
-  routed netlist.
+- Own scripts not yet run on a routed top: flat timing, clock latency through the hierarchy and routed pin
+  matching. The idle power ratio (4.07%) rests on the synthesized top. The tile's scan_out clock-to-output arcs
+  in the views are 14 to 48 ps faster than the routed netlist.
 - A tile runs at 10 to 13 cycles per edge on groups of one to four edges, because a home sum in flight holds a
   credit.
 - Mutants that survive the default draw (the bars are met): among them a unit gate's linger term inverted and a
-  tile's root gate held open. No port shows a gate that stays open, so only the idle power figure can.
+  tile's root gate held open. No port shows a gate that stays open. The idle power check catches held-open tile
+  root gates (58%) but not the top's unit gates held open alone (about 5.4% against 15%).
 
 ## Tools
 
