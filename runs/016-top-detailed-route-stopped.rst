@@ -37,11 +37,18 @@ rechecks, 2,539 shorts). The router was then killed for lack of memory at 35 GB,
 the CI steps and a gate-level simulation were running beside it on the 47 GB machine. No routed database, GDS or
 sign-off run of the top came out of it.
 
+The route was then run again from the same global route with only the CI steps beside it::
+
+    [INFO DRT-0199]   Number of violations = 32413.     (first pass, 34 minutes)
+    [INFO DRT-0199]   Number of violations = 4599.      (second pass, 34 minutes, 35 GB)
+
+It converges, but it was stopped by hand at the start of the third pass, so again no routed database was written.
+
 What the next run needs
 -----------------------
 
-- The detailed route alone, with nothing else on the machine, and 8 threads: about 35 GB, and more than an hour
-  going by the first pass.
+- The detailed route alone, with nothing else on the machine, and 8 threads: about 35 GB, and well over an hour,
+  going by the first two passes.
 - Fewer hold buffers on the e and w link inputs, or room for them. The link register fence and the port buffers
   fill the mouth of the 10 um middle channel, and the hold buffers and detours land in the same cells.
 - The tree and repair changes listed in run 014.

@@ -13,4 +13,4 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 012,2026-12-22,emt_top,4_cts,-141.2,-32159.5,-134.3,85,,,,db8a08c
 013,2026-12-22,emt_tile,6_final,16.8,0.0,6.4,0,0,5852,,db8a08c
 014,2026-12-23,emt_top,5_1_grt,-74.0,-3075.6,-90.0,18,,13158,94895,3cdd28b
-016,2026-12-23,emt_top,5_2_route,-735.7,-206115.2,-101.6,18,32413,13158,94895,3cdd28b
+016,2026-12-23,emt_top,5_2_route,-735.7,-206115.2,-101.6,18,4599,13158,94895,3cdd28b
