@@ -12,8 +12,8 @@ cells.
 The tile (`emt_tile`) is signed off: `signoff run signoff/emt_tile.toml` gives SIGNOFF PASS on the routed tile of
 run 013 (commit db8a08c), and the rebuild of this tile in run 014's session repeated every figure. The macro
 (`emt_top`) is not: its RTL now meets the timing of its clock gates, and it has a clock tree and a global route
-(run 014, commit 3cdd28b), but its detailed route was stopped after its second pass (run 016), so it has no GDS and no
-sign-off run. Each figure below names the run it comes from, and `runs/` has each run's record.
+(run 014, commit 3cdd28b), but its detailed route was stopped after its second pass (run 016), so it has no GDS
+and no sign-off run. Each figure below names the run it comes from, and `runs/` has each run's record.
 
 ![Routed tile, run 013: standard cells of one tile](runs/013-emt_tile-routed.png)
 
@@ -62,8 +62,9 @@ Closed:
 Open (each also in `signoff/pending`):
 
 - The top is not routed. Its detailed route converges (32,413 violations after the first pass, 4,599 after the
-  second) but was stopped before it finished (run 016). Global route leaves 18 overflowed cells at the mouths of the middle
-  link channel, and the hold buffers on the e and w link inputs detour there (-736 ps at global route).
+  second) but was stopped before it finished (run 016). Global route leaves 18 overflowed cells at the mouths
+  of the middle link channel, and the hold buffers on the e and w link inputs detour there (-736 ps at global
+  route).
 - Top timing after the tree: the reset into the far tiles, memory write data, the sequencer's counters and the
   region-table loads miss by 52 to 74 ps; the flow constraints give the scan ports the link budget, and hold misses
   by 90 ps at FF where the tree's gated branches drift apart (run 014).
