@@ -73,7 +73,7 @@ idle-power:
 four-state:
 	python3 scripts/four_state/four_state.py --netlist $(RESULTS)/emt_tile/base/$(STAGE).v --build build/scan/four_tile
 	python3 scripts/four_state/four_state.py --netlist $(RESULTS)/emt_top/base/$(STAGE).v \
-	  --block-netlist $(RESULTS)/emt_tile/base/$(STAGE).v --build build/scan/four_top
+	  --block-netlist $(RESULTS)/emt_tile/base/$(STAGE).v --first-edge 3 --build build/scan/four_top
 
 clean:
 	rm -rf build/signoff build/flow build/models

@@ -284,7 +284,7 @@ states (``head`` low).
 
 **Ready.** Each side drives ``out_ready`` high when it is out of reset and
 able to take part, and low in reset. At the macro's pins ``out_ready``
-rises on the fourth rising edge after the last edge that samples ``rst_n``
+rises on the fifth rising edge after the last edge that samples ``rst_n``
 low. The two ready levels of a channel are called "both ready" when the
 sender's own ready and the receiver's ready (as the sender sees it on
 ``in_ready``) are high.
@@ -312,8 +312,8 @@ is true. A receiver never holds more flits than eight, and a sender never
 holds more than eight credits.
 
 When two abutted copies leave reset together, each raises ``out_ready`` on
-the fourth edge after its last reset edge, sends its first credit pulse on
-the seventh and can send its first flit on the ninth.
+the fifth edge after its last reset edge, sends its first credit pulse on
+the eighth and can send its first flit on the tenth.
 
 Flits that wait in the local queue keep their credits. A packet that the
 macro cannot take yet (see Timestep) therefore stops the channel, relayed
@@ -531,12 +531,12 @@ read and write of one SRAM word in one cycle           never relied on; the bypa
 Reset
 -----
 
-``rst_n`` resets the whole macro. It passes one register stage before it
-acts, and it must be held low for at least four cycles. From the second
+``rst_n`` resets the whole macro. It passes two register stages before it
+acts, and it must be held low for at least four cycles. From the third
 rising edge with ``rst_n`` low until ready rises again, every ``link_*_out``
 output is 0, including ready and credit, so no port accepts a transfer and
 nothing is sent. Anything that arrives meanwhile is ignored. ``out_ready``
-rises on the fourth edge after the last edge that samples ``rst_n`` low, as
+rises on the fifth edge after the last edge that samples ``rst_n`` low, as
 under Links. The force and position memories are not cleared by reset, and
 begin clears the force memories. Configuration registers and the column
 pitches return to 0.

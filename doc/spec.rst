@@ -564,12 +564,14 @@ so the chip never directs a send, a relay or a reply beyond the array.
 Reset
 -----
 
-``rst_n`` is synchronous and resets the whole macro. It passes one register
-stage at mid-south and is then distributed as a buffered tree, so the reset
-has a full cycle to reach every flop, and the units act on it from the
-second rising edge with the pin low. The pin must be held low for at least
-four cycles. Every tile and every top unit takes the same registered reset
-and leaves reset on the same clock edge, because a unit that left reset
+``rst_n`` is synchronous and resets the whole macro. It passes a register
+stage at mid-south and then a second stage of equal copies, one beside each
+tile and one for the top's units, each distributed as a buffered tree. Each
+stretch has a full cycle: from the first stage alone the reset reached the
+far tiles 74 ps late after the clock tree (run 014). The units act on it
+from the third rising edge with the pin low. The pin must be held low for at
+least four cycles. Every tile and every top unit takes the same registered
+reset and leaves reset on the same clock edge, because a unit that left reset
 early could send a result or a credit into one still in reset. Every clock
 gate stays open while reset is asserted, so the gated registers see it. The
 tile's root gate takes the reset through one more register on the free
@@ -591,13 +593,15 @@ links that follows from ready, since a sender holds no credits while its
 peer's ready is low. Inside the macro the feeder issues no word, the tiles
 ignore broadcast words and credits, and the force unit returns no credit
 during reset, and every unit leaves reset together. Out of reset,
-``out_ready`` rises on the fourth edge after the last edge that samples
+``out_ready`` rises on the fifth edge after the last edge that samples
 ``rst_n`` low. It stays low for two cycles longer than the logic needs,
 because flits and credits that the neighbor sent before it saw the ready
 fall may still arrive, and they must find the ready low. When two copies
-leave reset together, the first credit pulse leaves on the seventh edge and
-the first flit on the ninth, which is the earliest access that the benches
-make.
+leave reset together, the first credit pulse leaves on the eighth edge and
+the first flit on the tenth. The benches' neighbor stays ready through a
+macro reset and has no input register, so its first flit comes on the eighth
+edge, in the first cycle that its credits allow. No bench runs two copies
+leaving reset together.
 
 A reset of a neighbor alone shows only as its ready falling. The copy
 empties that edge's local queue, complete packets included, drops the packet

@@ -192,9 +192,10 @@ package emt_bench_pkg;
       credit_before = (shadow - (pulse_counted_previous ? 1 : 0)) > 0;
       flit_taken = 0;
 
-      // Macro reset: every output is 0 from the second rising edge with rst_n low until ready rises again.
+      // Macro reset: every output is 0 from the third rising edge with rst_n low until ready rises again.
+      // The outputs seen here were set by the previous edge, so the window opens at the fourth low sample.
       reset_low_count = reset_n ? 0 : reset_low_count + 1;
-      if (reset_low_count >= 3) begin
+      if (reset_low_count >= 4) begin
         reset_quiet = 1;
         reset_acted = 1;
       end
@@ -212,14 +213,14 @@ package emt_bench_pkg;
       end
       if (reset_n && !reset_previous)
         reset_rise_cycle = bench_cycle;
-      // ready rises on the fourth edge after the last edge that samples rst_n low
-      if (bench_cycle <= reset_rise_cycle + 3) begin
+      // ready rises on the fifth edge after the last edge that samples rst_n low
+      if (bench_cycle <= reset_rise_cycle + 4) begin
         assert (!out_ready)
-        else fail("ready high before the fourth edge after reset");
+        else fail("ready high before the fifth edge after reset");
       end
-      if (bench_cycle == reset_rise_cycle + 4 && reset_n) begin
+      if (bench_cycle == reset_rise_cycle + 5 && reset_n) begin
         assert (out_ready)
-        else fail("ready still low on the fourth edge after reset");
+        else fail("ready still low on the fifth edge after reset");
       end
       reset_previous = reset_n;
 

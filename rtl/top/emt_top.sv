@@ -1,5 +1,6 @@
 // Strathspey-EMT macro: eight tiles, the spine, the feeder, the force unit, four links and the top's control.
-// The register stage on rst_n feeds every unit and tile, so the whole macro leaves reset on one edge.
+// rst_n passes a register stage at mid-south and then one stage beside each tile and one for the top's units, all
+// holding the same value, so the whole macro leaves reset on one edge.
 module emt_top
   import emt_pkg::*;
 (
@@ -58,12 +59,22 @@ module emt_top
   output logic        link_w_out_ready
 );
 
-  // reset stage
-  logic core_rst_n;
+  // Reset stages. The port stage sits at mid-south. Its copies, one beside each tile and one for the top's units,
+  // give the long wires a cycle of their own: from the port stage alone, the reset reached the far tiles 74 ps
+  // late after the tree (run 014). The copies hold equal values, so keep stops synthesis from merging them.
+  logic       core_rst_n;
+  logic [7:0] tile_rst_n;
+  logic       unit_rst_n;
 
   always_ff @(posedge clk) begin
     core_rst_n <= rst_n;
   end
+
+  for (genvar t = 0; t < 8; t++) begin : g_tile_reset
+    (* keep *) always_ff @(posedge clk) tile_rst_n[t] <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) unit_rst_n <= core_rst_n;
 
   // link streams, [n e s w]
   logic [3:0]       local_valid;
@@ -95,7 +106,7 @@ module emt_top
     .EDGE (1)
   ) u_link_n (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_rst_n),
     .scan_en             (scan_en),
     .in_valid            (link_n_in_valid),
     .in_head             (link_n_in_head),
@@ -143,7 +154,7 @@ module emt_top
     .EDGE (2)
   ) u_link_e (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_rst_n),
     .scan_en             (scan_en),
     .in_valid            (link_e_in_valid),
     .in_head             (link_e_in_head),
@@ -191,7 +202,7 @@ module emt_top
     .EDGE (3)
   ) u_link_s (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_rst_n),
     .scan_en             (scan_en),
     .in_valid            (link_s_in_valid),
     .in_head             (link_s_in_head),
@@ -239,7 +250,7 @@ module emt_top
     .EDGE (4)
   ) u_link_w (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_rst_n),
     .scan_en             (scan_en),
     .in_valid            (link_w_in_valid),
     .in_head             (link_w_in_head),
@@ -333,7 +344,7 @@ module emt_top
   for (genvar link = 0; link < 4; link++) begin : gen_dispatch
     emt_dispatch u_dispatch (
       .clk                 (dispatch_clk),
-      .rst_n               (core_rst_n),
+      .rst_n               (unit_rst_n),
       .scan_en             (scan_en),
       .local_valid         (local_valid[link]),
       .local_head          (local_head[link]),
@@ -381,7 +392,7 @@ module emt_top
 
   emt_command_arbiter u_command_arbiter (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n),
     .request       (takeable),
     .release_grant (release_grant),
     .grant         (grant)
@@ -403,7 +414,7 @@ module emt_top
 
   emt_region_tables u_region_tables (
     .clk              (table_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (unit_rst_n),
     .clear            (table_clear),
     .node_header      (node_header),
     .node_home        (node_home),
@@ -450,7 +461,7 @@ module emt_top
 
   emt_position_arbiter u_position_arbiter (
     .clk                 (dispatch_clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_rst_n),
     .feeder_walking      (feeder_walking),
     .feeder_read_enable  (feeder_read_enable),
     .feeder_read_address (feeder_read_address),
@@ -528,7 +539,7 @@ module emt_top
 
   emt_sequencer u_sequencer (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (unit_rst_n),
     .scan_en               (scan_en),
     .link_data             (local_data),
     .link_return_hops      (local_return_hops),
@@ -599,7 +610,7 @@ module emt_top
 
   emt_send_engine u_send_engine (
     .clk            (send_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n),
     .scan_en        (scan_en),
     .start          (send_start),
     .link_mask      (send_link_mask),
@@ -637,7 +648,7 @@ module emt_top
   // The first engine drains n or e and sends readouts and done packets, the second drains s or w.
   emt_drain_engine u_drain_engine (
     .clk             (force_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n),
     .scan_en         (scan_en),
     .start_drain     (drain_start),
     .drain_east_west (drain_east_west),
@@ -672,7 +683,7 @@ module emt_top
     .SECOND_REGION (1'b1)
   ) u_drain_engine_second (
     .clk             (force_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n),
     .scan_en         (scan_en),
     .start_drain     (drain_start),
     .drain_east_west (drain_east_west),
@@ -707,7 +718,7 @@ module emt_top
 
   emt_transmit_mux u_transmit_mux (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n),
     .send_valid     (send_out_valid),
     .send_head      (send_out_head),
     .send_last      (send_out_last),
@@ -737,7 +748,7 @@ module emt_top
 
   emt_feeder u_feeder (
     .clk               (feeder_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (unit_rst_n),
     .start             (feeder_start),
     .walking           (feeder_walking),
     .home_count        (home_count),
@@ -786,7 +797,7 @@ module emt_top
 
   emt_spine u_spine (
     .clk             (spine_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n),
     .feed_valid      (feed_valid),
     .feed_kind       (feed_kind),
     .feed_capture    (feed_capture),
@@ -851,7 +862,7 @@ module emt_top
 
   emt_force_unit u_force_unit (
     .clk                        (force_clk),
-    .rst_n                      (core_rst_n),
+    .rst_n                      (unit_rst_n),
     .scan_en                    (scan_en),
     .result_valid               (result_valid),
     .result_home                (result_home),
@@ -975,7 +986,7 @@ module emt_top
   // tiles: 0 to 3 west column south to north, 4 to 7 east column
   emt_tile u_tile_0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile_rst_n[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[1:0]),
     .scan_out   (scan_out[1:0]),
@@ -994,7 +1005,7 @@ module emt_top
 
   emt_tile u_tile_1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile_rst_n[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3:2]),
     .scan_out   (scan_out[3:2]),
@@ -1013,7 +1024,7 @@ module emt_top
 
   emt_tile u_tile_2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile_rst_n[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[5:4]),
     .scan_out   (scan_out[5:4]),
@@ -1032,7 +1043,7 @@ module emt_top
 
   emt_tile u_tile_3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile_rst_n[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:6]),
     .scan_out   (scan_out[7:6]),
@@ -1051,7 +1062,7 @@ module emt_top
 
   emt_tile u_tile_4 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile_rst_n[4]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[9:8]),
     .scan_out   (scan_out[9:8]),
@@ -1070,7 +1081,7 @@ module emt_top
 
   emt_tile u_tile_5 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile_rst_n[5]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:10]),
     .scan_out   (scan_out[11:10]),
@@ -1089,7 +1100,7 @@ module emt_top
 
   emt_tile u_tile_6 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile_rst_n[6]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[13:12]),
     .scan_out   (scan_out[13:12]),
@@ -1108,7 +1119,7 @@ module emt_top
 
   emt_tile u_tile_7 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile_rst_n[7]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:14]),
     .scan_out   (scan_out[15:14]),
@@ -1145,7 +1156,7 @@ module emt_top
     .LINGER (2)
   ) u_dispatch_gate (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .wake      (macro_wake),
     .activity  ((local_valid != 4'd0) || (dispatch_active != 4'd0)),
@@ -1156,7 +1167,7 @@ module emt_top
     .LINGER (1)
   ) u_table_gate (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .wake      (link_wake),
     .activity  ((node_header != 4'd0) || (node_record != 4'd0) || table_clear),
@@ -1167,7 +1178,7 @@ module emt_top
     .LINGER (2)
   ) u_send_gate (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .wake      (macro_wake),
     .activity  (phase_send || send_start || send_busy),
@@ -1178,7 +1189,7 @@ module emt_top
     .LINGER (8)
   ) u_force_gate (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .wake      (macro_wake),
     .activity  (phase_force || (result_valid != 8'd0) || (sum_valid != 4'd0) || force_busy || clear_busy
@@ -1190,7 +1201,7 @@ module emt_top
     .LINGER (8)
   ) u_feeder_gate (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .wake      (macro_wake),
     .activity  (phase_compute || feeder_start || feeder_walking || feeder_config_valid),
@@ -1201,7 +1212,7 @@ module emt_top
     .LINGER (8)
   ) u_spine_gate (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .wake      (macro_wake),
     .activity  (phase_compute || feed_valid || (tile_hold != 8'd0) || (tile_res_valid != 8'd0)

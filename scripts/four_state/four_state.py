@@ -134,6 +134,8 @@ def main():
     parser.add_argument("--build", required=True, help="work folder")
     parser.add_argument("--drop-reset", metavar="OUTPUT", help="simulate a copy in which that output's flop has no reset")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the compile and for the run")
+    parser.add_argument("--first-edge", type=int, default=2,
+                        help="first edge after which the outputs are judged (the macro's reset acts from the third)")
     options = parser.parse_args()
     os.makedirs(options.build, exist_ok=True)
     build = os.path.abspath(options.build)
@@ -176,7 +178,8 @@ def main():
     image = os.path.join(build, "four_state.vvp")
     if os.path.exists(image):
         os.remove(image)
-    command = ["iverilog", "-g2012", "-s", "four_state_tb", "-I", build, "-o", image, cells] + MEMORY_MODELS + files + [bench]
+    command = ["iverilog", "-g2012", "-s", "four_state_tb", f"-Pfour_state_tb.FIRST_CHECKED_EDGE={options.first_edge}",
+               "-I", build, "-o", image, cells] + MEMORY_MODELS + files + [bench]
     code, compile_seconds = run(command, os.path.join(build, "iverilog.log"), options.timeout)
     print(f"  Icarus compile: {compile_seconds:.0f} s, exit {code}")
     failures = []
@@ -199,7 +202,7 @@ def main():
             failures.append(f"the simulation did not finish (exit {code}, see {log})")
 
     # Results
-    print(f"Results for {top.name}: edges 2 to 54, rst_n low for edges 1 to 4")
+    print(f"Results for {top.name}: edges {options.first_edge} to 54, rst_n low for edges 1 to 4")
     passed = 0
     for port in checked:
         verdict, detail = results.get(port, ("FAIL", "no result"))

@@ -4,7 +4,8 @@
 module four_state_tb;
 
   localparam int RESET_EDGES = 4;
-  localparam int FIRST_CHECKED_EDGE = 2;
+  // The tile acts on rst_n from the second edge, the macro from the third (two register stages)
+  parameter int FIRST_CHECKED_EDGE = 2;
   localparam int EDGES_AFTER_RELEASE = 50;
 
   logic clk;
