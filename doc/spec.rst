@@ -955,7 +955,13 @@ are declared in its RTL with the outputs tied low until insertion.
 
 Shift runs at 100 MHz with 5 ns input and output delays on the macro's scan
 ports. In the shift mode every path is timed at 10 ns, the ``scan_en`` net
-and the capture paths included. In the placements recorded so far the tile
+and the capture paths included. In function ``scan_en`` is 0, ``scan_in``
+is ignored and ``scan_out`` carries no functional value, so the functional
+mode keeps only the hold checks of the scan ports. A structural check of the
+flat netlist (``scripts/checks/scan_ports.py``) shows that each ``scan_in``
+reaches nothing but the scan inputs of flops whose SE follows ``scan_en``,
+and that each ``scan_out`` is driven by a chain's last flop alone. In the
+placements recorded so far the tile
 chains hold 2,880 flops each and the top chains 8,294, both even, so the top
 sets the shift time at about 83 us a load.
 

@@ -31,11 +31,22 @@ set_timing_derate -late -cell_delay 1.10 $memories
 if {$mode eq "func"} {
   # Scan shift is off in function, so the scan multiplexers and clock gate test pins pass functional data only.
   set_case_analysis 0 [get_ports scan_en]
+  # scan_in reaches only the SI pins of scan flops whose SE follows scan_en, and each scan_out is driven by one
+  # chain's last flop alone, as scripts/checks/scan_ports.py proves on the flat netlist. With scan_en at 0 neither
+  # carries a functional value, so function drops their setup checks and keeps hold; shift times them at 10 ns.
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 } elseif {$mode eq "flow"} {
   # scan_en changes only between shift and capture, at the shift clock, and the shift mode times it at 10 ns.
   # The flow gives it the same ten periods, so repair does not build its tree for the functional period.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+  # The scan ports carry data only in shift (scripts/checks/scan_ports.py), so they get the same ten periods
+  # and keep their hold checks for repair.
+  set_multicycle_path -setup 10 -from [get_ports scan_in*]
+  set_multicycle_path -hold 9 -from [get_ports scan_in*]
+  set_multicycle_path -setup 10 -to [get_ports scan_out*]
+  set_multicycle_path -hold 9 -to [get_ports scan_out*]
 }
 
 # Boundary drivers and loads

@@ -34,7 +34,7 @@ run() {
   return $status
 }
 
-selected=${*:-utilization slvt_share pin_matching view_arcs flat}
+selected=${*:-utilization slvt_share pin_matching view_arcs scan_ports flat}
 for check in $selected; do
   case $check in
     utilization|slvt_share|pin_matching)
@@ -44,6 +44,12 @@ for check in $selected; do
       for corner in slow typical fast; do
         CHECK_CORNER=$corner run "view_arcs_$corner" sta -no_splash -exit "$checks/view_arcs.tcl" || failed+=("view_arcs_$corner")
       done
+      ;;
+    scan_ports)
+      # The tile at its own ports, then the macro flat with the tile's netlist in every copy
+      run scan_ports_tile python3 "$checks/scan_ports.py" --tile "$CHECK_TILE_NETLIST" || failed+=("scan_ports_tile")
+      run scan_ports_top python3 "$checks/scan_ports.py" --top "$CHECK_TOP_NETLIST" --tile "$CHECK_TILE_NETLIST" \
+        || failed+=("scan_ports_top")
       ;;
     flat)
       # Four sessions of about 6 GB each, two at a time with two threads each

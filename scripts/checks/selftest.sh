@@ -74,6 +74,20 @@ awk '/^\*D_NET/ && !dropped { skipping = 1 } skipping && /^\*END/ { skipping = 0
 CHECK_CORNER=slow CHECK_MODE=func CHECK_TILE_SPEF=$work/tile_one_net_short.spef expect_failure flat_session \
   'have no parasitics' sta -no_splash -exit "$checks/flat_checks.tcl"
 
+# Scan ports: a scan_in that also feeds a flop's D pin, and a scan_out driven through a NAND
+tile_netlist=${CHECK_TILE_NETLIST:-$results/emt_tile/base/6_final.v}
+top_netlist=${CHECK_TOP_NETLIST:-$results/emt_top/base/6_final.v}
+python3 "$checks/spoil_netlist.py" --netlist "$tile_netlist" --module emt_tile --port 'scan_in[1]' \
+  --spoil scan_in_to_data --out "$work/tile_scan_in_to_data.v" > "$work/spoil_scan_in_to_data.log" 2>&1 \
+  || { echo "selftest: cannot make the scan_in_to_data copy ($work/spoil_scan_in_to_data.log)"; exit 1; }
+expect_failure scan_ports_data "$(sed -n 's/^spoil: .*: net \(.*\) now reaches .*/\1/p' "$work/spoil_scan_in_to_data.log") feeds" \
+  python3 "$checks/scan_ports.py" --tile "$work/tile_scan_in_to_data.v"
+python3 "$checks/spoil_netlist.py" --netlist "$top_netlist" --tile "$tile_netlist" --module emt_top --port 'scan_out[17]' \
+  --spoil scan_out_through_nand --out "$work/top_scan_out_nand.v" > "$work/spoil_scan_out_nand.log" 2>&1 \
+  || { echo "selftest: cannot make the scan_out_through_nand copy ($work/spoil_scan_out_nand.log)"; exit 1; }
+expect_failure scan_ports_nand 'NAND2' \
+  python3 "$checks/scan_ports.py" --top "$work/top_scan_out_nand.v" --tile "$tile_netlist"
+
 if (( missed )); then
   echo "selftest: FAIL, $missed bad inputs missed"
   exit 1
