@@ -139,8 +139,11 @@ for {set chain 0} {$chain < $count} {incr chain} {
   }
 
   # The chain ends on the nearest flop with a synchronous reset, so scan_out is known once reset has acted.
+  # Yosys names a flop whose reset waits for its enable $_SDFFCE_, and one of those left the top's scan_out[16]
+  # unknown through reset (run 018), so only $_SDFF_ and $_SDFFE_ flops qualify.
   for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
-    if {[string match {*$_SDFF*} [[lindex $order $position] getName]]} {
+    set name [[lindex $order $position] getName]
+    if {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]} {
       break
     }
   }

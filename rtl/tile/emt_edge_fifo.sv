@@ -111,9 +111,18 @@ module emt_edge_fifo
   assign {head_switch, head_home_valid, head_index, head_embedding, head_r2_feature,
           head_dz, head_dy, head_dx} = head_entry;
 
-  // Hold must keep every accepted word inside the FIFO.
-  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n) !write_accept || !full);
+  // The checks start at the first reset. Inside the macro the tile's state is random until its reset arrives,
+  // and a gate-level run of the top from random flops fired them at time 0 (run 018).
+  logic reset_seen = 1'b0;
 
-  fifo_underflow: assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  // Hold must keep every accepted word inside the FIFO.
+  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !write_accept || !full);
+
+  fifo_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pop || head_valid);
 
 endmodule

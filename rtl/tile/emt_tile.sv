@@ -328,10 +328,19 @@ module emt_tile
                     || res_valid
                     || (credits_held != 4'(RESULT_CREDITS));
 
-  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start at the first reset. Inside the macro the tile's state is random until its reset arrives,
+  // and a gate-level run of the top from random flops fired them at time 0 (run 018).
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     credits_held <= 4'(RESULT_CREDITS));
 
-  result_has_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  result_has_credit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !res_valid || credits_held != 4'd0);
 
 endmodule

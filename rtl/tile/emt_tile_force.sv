@@ -119,7 +119,16 @@ module emt_tile_force
     end
   end
 
-  reaction_or_home_sum: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start at the first reset. Inside the macro the tile's state is random until its reset arrives,
+  // and a gate-level run of the top from random flops fired them at time 0 (run 018).
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  reaction_or_home_sum: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(reaction_load && home_sum_load));
 
 endmodule

@@ -214,8 +214,17 @@ module emt_tile_sequencer
 
   assign busy = !slot[FETCH_SLOT] || in_flight;
 
+  // The checks start at the first reset. Inside the macro the tile's state is random until its reset arrives,
+  // and a gate-level run of the top from random flops fired them at time 0 (run 018).
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Every result in flight holds a credit.
-  credit_reservation: assert property (@(posedge clk) disable iff (!rst_n)
+  credit_reservation: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     reserved <= {1'b0, credits_held});
 
 endmodule
