@@ -14,3 +14,6 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 013,2026-12-22,emt_tile,6_final,16.8,0.0,6.4,0,0,5852,,db8a08c
 014,2026-12-23,emt_top,5_1_grt,-74.0,-3075.6,-90.0,18,,13158,94895,3cdd28b
 016,2026-12-23,emt_top,5_2_route,-735.7,-206115.2,-101.6,18,4599,13158,94895,3cdd28b
+018,2026-12-23,emt_top,6_final,-673.6,-191500.0,-109.5,18,0,14168,112297,3e18563
+019,2026-12-23,emt_top,5_1_grt,-101.5,-112674.8,-95.9,0,,13162,94910,uncommitted
+019b,2026-12-23,emt_top,5_1_grt,-925.5,-235723.8,-212.1,94,,13172,95026,uncommitted
