@@ -5,7 +5,7 @@ SHELL := /usr/bin/env bash
 LEVELS := emt_tile emt_top
 JOBS ?= 4
 
-.PHONY: ci bench mutants model flow-ci early check-tile check-top place final signoff own-checks scan-shift four-state layout-checks idle-power clean images
+.PHONY: ci bench mutants model proofs flow-ci early check-tile check-top place final signoff own-checks scan-shift four-state layout-checks idle-power clean images
 
 # Everything CI runs, with one summary line
 ci:
@@ -25,6 +25,10 @@ mutants:
 # Murphi models of the link protocol and the scatter-add pipeline (outside CI)
 model:
 	scripts/run_models.sh
+
+# Formal proof of the region tables' match registers
+proofs:
+	sby -f -d build/formal/region_tables formal/region_tables.sby
 
 # Physical flow
 flow-ci:

@@ -797,6 +797,23 @@ multiplexers for the same reason: its push waits on the 256-way select of a
 cell's end from the run tables, and behind entry gates it missed by about
 100 ps at global route (run 019).
 
+The header match compares a header with copies of the last run's fields
+rather than with the run words. The region tables keep the last run's source
+region, return distance, end (base plus count) and last cell in registers of
+their own, which are loaded and counted along with the last run's words. The
+match then needs no four-way select of the last run and no adder for its
+end, which lay on the loads of a run's cell ends when they missed setup by
+50.2 ps at global route (run 022). No layout has been built with the copies
+yet. An assertion in the RTL checks in every bench run that the copies equal
+the last run's words while a run is valid. ``make proofs`` proves by
+k-induction that this holds in every reachable state and that the match
+gives the same result as the match on the run words. The induction closes at
+two steps. The proof assumes only a reset in the first cycle and that no
+link delivers a header and a record in the same cycle, which the link
+dispatch ensures because it takes a header flit and a payload flit in
+different cycles, and which an assertion in the dispatch checks in every
+bench run.
+
 While idle, the trunk and branches up to the gates, about 1,900 ungated
 flops (3% of the macro's 62,700) and leakage remain. We expect that to come
 to well under half the 15% limit. The idle window of the bench gives the

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI: sign-off function checks and coverage on both levels, the tile flow through global placement, early checks
+# CI: sign-off function checks and coverage on both levels, proofs, the tile flow through global placement, early checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -10,7 +10,7 @@ for package in make python3 bc; do
     apt-get update -qq && apt-get install -y -qq "$package"
   fi
 done
-for tool in signoff verilator yosys openroad; do
+for tool in signoff verilator yosys sby openroad; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool"; echo "0 passed, 1 failed"; exit 1; }
 done
 
@@ -41,6 +41,7 @@ step lock signoff lock
 for level in emt_tile emt_top; do
   step "$level function" verdict "signoff/$level.toml" -j 4 --only lock,design,bench,coverage,mutants --out "build/signoff/$level.ci"
 done
+step "region tables proof" make proofs
 step "tile flow to global placement, early checks" make -f flow/Makefile ci
 
 echo

@@ -167,6 +167,9 @@ module emt_dispatch
   assign node_record = take_payload && ((kind == KIND_NODE_HALO) || (kind == KIND_NODE_HOME));
   assign config_word_valid = local_valid && !local_head && in_packet && (kind == KIND_CONFIG);
 
+  // The region tables' match registers rely on this (formal/region_tables.sby assumes it)
+  header_or_record : assert property (@(posedge clk) disable iff (!rst_n) !(node_header && node_record));
+
   // packet state
   logic         in_packet_next;
   packet_kind_t kind_next;

@@ -121,35 +121,37 @@ module emt_region_tables
   logic [3:0]      table_full;
   logic [3:0]      region_full;
   logic [3:0][1:0] last_run;
+  logic [3:0][8:0] match_end;
+  logic [3:0][2:0] match_source;
+  logic [3:0][3:0] match_return;
+  logic [3:0][3:0] match_cell;
   logic [3:0][7:0] end_next;
   logic [3:0][7:0] count_next;
   logic [3:0][15:0] suffix;
 
+  // A header continues the last run of its region when it comes from the same source over the same hops, starts
+  // at the run's end and does not go back in cell order. The last run's source, hops, end (base plus count) and
+  // last cell are kept in registers of their own beside the run words, so the match reads no four-way select and
+  // no adder: through them the loads of a run's cell ends missed setup by 50.2 ps at global route (run 022).
   for (genvar region = 0; region < 4; region++) begin : gen_match
-    logic [1:0] last;
-    logic [8:0] run_end;
-
-    assign last = 2'(run_total[region] - 3'd1);
-    assign run_end = {1'b0, run_base[region][last]} + {1'b0, run_count[region][last]};
-
-    assign last_run[region] = last;
+    assign last_run[region] = 2'(run_total[region] - 3'd1);
     assign halo_header[region] = node_header[region] && !node_home[region];
     assign halo_accept[region] = !packet_drop[region] && !region_count[region][7];
     assign halo_address[region] = {region[0] == 1'b1, region_count[region][6:0]};
     assign halo_store[region] = node_record[region] && !node_home[region] && halo_accept[region];
 
     assign continues_run[region] = (run_total[region] != 3'd0)
-                                && (header_source[region] == run_source[region][last])
-                                && (link_return_hops[region] == run_return[region][last])
-                                && ({1'b0, header_base[region]} == run_end)
-                                && (header_cell[region] >= run_last_cell[region][last]);
+                                && (header_source[region] == match_source[region])
+                                && (link_return_hops[region] == match_return[region])
+                                && ({1'b0, header_base[region]} == match_end[region])
+                                && (header_cell[region] >= match_cell[region]);
     assign region_full[region] = region_count[region][7];
     assign table_full[region] = (run_total[region] == 3'd4);
     assign opens_run[region] = halo_header[region] && !continues_run[region] && !table_full[region]
                             && !region_full[region];
 
     assign end_next[region] = opens_run[region] ? region_count[region] : region_count[region] + 1'b1;
-    assign count_next[region] = opens_run[region] ? 8'd0 : run_count[region][last] + 1'b1;
+    assign count_next[region] = opens_run[region] ? 8'd0 : run_count[region][last_run[region]] + 1'b1;
     assign suffix[region] = 16'hffff << packet_cell[region];
 
     for (genvar run = 0; run < 4; run++) begin : gen_valid
@@ -176,6 +178,32 @@ module emt_region_tables
           region_count[region] <= region_count[region] + 1'b1;
       end
     end
+  end
+
+  // the last run's match fields, written with its words; like them they carry no reset, since they are read only
+  // while a run is valid
+  always_ff @(posedge clk) begin
+    for (int region = 0; region < 4; region++) begin
+      if (opens_run[region]) begin
+        match_end[region] <= {1'b0, header_base[region]};
+        match_source[region] <= header_source[region];
+        match_return[region] <= link_return_hops[region];
+      end else if (halo_store[region]) begin
+        match_end[region] <= match_end[region] + 1'b1;
+      end
+      if (opens_run[region] || (halo_header[region] && continues_run[region]))
+        match_cell[region] <= header_cell[region];
+    end
+  end
+
+  // The copies agree with the last run's words whenever a run is valid
+  for (genvar region = 0; region < 4; region++) begin : gen_last_check
+    last_fields_agree : assert property (@(posedge clk) disable iff (!rst_n)
+      (run_total[region] == 3'd0)
+      || ((match_end[region] == {1'b0, run_base[region][last_run[region]]} + {1'b0, run_count[region][last_run[region]]})
+          && (match_source[region] == run_source[region][last_run[region]])
+          && (match_return[region] == run_return[region][last_run[region]])
+          && (match_cell[region] == run_last_cell[region][last_run[region]])));
   end
 
   // run fields and cell ends

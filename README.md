@@ -111,16 +111,17 @@ Open (each also in `signoff/pending`):
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is signed off. It also
-uses OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, KLayout and rumur
-(installed by `make model`).
+uses OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, SymbiYosys with Yices, OpenROAD, Verilator,
+KLayout and rumur (installed by `make model`).
 
 ## Building and testing
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on both levels, the tile flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on both levels, the region tables' proof, the tile flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check |
 | `make bench` | benches of both levels through the sign-off command |
 | `make model` | the two Murphi models |
+| `make proofs` | the k-induction proof (SymbiYosys) that the region tables' match registers always agree with the last run's words |
 | `make place` | both levels through placement (tile about 10 minutes, top about 25 at 4 threads) |
 | `make images` | placement pictures of both levels |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift, four-state and layout checks |
