@@ -40,6 +40,11 @@ proc ::scan_loads {net} {
   return $loads
 }
 
+proc ::scan_gated {inst} {
+  set driver [::scan_driver [[$inst findITerm CLK] getNet]]
+  return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc ::scan_centre {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -152,14 +157,22 @@ for {set chain 0} {$chain < $count} {incr chain} {
   # The chain ends on the nearest flop with a synchronous reset, so scan_out is known once reset has acted.
   # Yosys names a flop whose reset waits for its enable $_SDFFCE_, and one of those left the top's scan_out[16]
   # unknown through reset (run 018), so only $_SDFF_ and $_SDFFE_ flops qualify.
+  # At the top, a flop behind a unit clock gate takes its reset one edge after the free registers, because the
+  # gate's enable is registered, and a chain that ended there left scan_out unknown for a cycle (run 021). There
+  # the chain ends on the nearest such flop on the free clock.
+  set free_only [expr {[info exists ::env(SCAN_STITCH_BY_CLOCK)] && $::env(SCAN_STITCH_BY_CLOCK)}]
   for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
-    set name [[lindex $order $position] getName]
+    set inst [lindex $order $position]
+    set name [$inst getName]
+    if {$free_only && [::scan_gated $inst]} {
+      continue
+    }
     if {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]} {
       break
     }
   }
   if {$position < 0} {
-    error "scan stitch: chain $index holds no flop with a synchronous reset"
+    error "scan stitch: chain $index holds no flop with a synchronous reset[expr {$free_only ? { on the free clock} : {}}]"
   }
   set last [lindex $order $position]
   set order [concat [lreplace $order $position $position] [list $last]]
