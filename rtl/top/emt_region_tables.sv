@@ -206,6 +206,15 @@ module emt_region_tables
           && (match_cell[region] == run_last_cell[region][last_run[region]])));
   end
 
+  // value and cell mask of each region's cell-end write, a cycle late
+  logic [3:0][15:0] write_mask;
+  logic [3:0][7:0]  write_end;
+
+  always_ff @(posedge clk) begin
+    write_mask <= suffix;
+    write_end <= end_next;
+  end
+
   // run fields and cell ends
   for (genvar region = 0; region < 4; region++) begin : gen_region
     for (genvar run = 0; run < 4; run++) begin : gen_run
@@ -242,12 +251,29 @@ module emt_region_tables
       assign run_count[region][run] = count;
       assign run_last_cell[region][run] = last_cell;
 
+      // Cell ends are written a cycle after the header or record that moves them. The run's 128 cell-end
+      // registers hang on the header match, and with the match registers in place that load still took 884 ps of
+      // the 909 ps budget at placement with ideal clocks (run 024). Only the feeder reads them, and not before a
+      // timestep begins.
+      logic write_open;
+      logic write_store;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          write_open <= 1'b0;
+          write_store <= 1'b0;
+        end else begin
+          write_open <= opening;
+          write_store <= storing;
+        end
+      end
+
       for (genvar slot = 0; slot < 16; slot++) begin : gen_cell
         logic [7:0] cell_end;
 
         always_ff @(posedge clk) begin
-          if (opening || (storing && suffix[region][slot]))
-            cell_end <= end_next[region];
+          if (write_open || (write_store && write_mask[region][slot]))
+            cell_end <= write_end[region];
         end
 
         assign run_cell_end[region][run][slot] = cell_end;
