@@ -808,16 +808,40 @@ region, return distance, end (base plus count) and last cell in registers of
 their own, which are loaded and counted along with the last run's words. The
 match then needs no four-way select of the last run and no adder for its
 end, which lay on the loads of a run's cell ends when they missed setup by
-50.2 ps at global route (run 022). No layout has been built with the copies
-yet. An assertion in the RTL checks in every bench run that the copies equal
-the last run's words while a run is valid. ``make proofs`` proves by
-k-induction that this holds in every reachable state and that the match
-gives the same result as the match on the run words. The induction closes at
-two steps. The proof assumes only a reset in the first cycle and that no
-link delivers a header and a record in the same cycle, which the link
-dispatch ensures because it takes a header flit and a payload flit in
-different cycles, and which an assertion in the dispatch checks in every
-bench run.
+50.2 ps at global route (run 022).
+
+Those loads still set the pace once the copies were in, because all 128
+cell-end registers of a run hang on the header match. When run 024 placed
+the top with the copies, the worst of them took 884 ps of the 909 ps budget
+with ideal clocks and missed setup by 3.9 ps. The cell ends are therefore
+written one cycle after the header or record that moves them, from
+registered open and store enables per run and a registered cell mask and
+end value per region. A stored record then shows in the cell ends two
+cycles after its store instead of one, and a new run gets its cell ends one
+cycle after it becomes valid. The feeder and the send engine are the only
+units that read them. The feeder starts on a start command and the send
+engine on a send command, and a command is taken only while no node packet
+is in progress on any link, so the last record's cell ends have landed by
+the cycle in which either unit starts. No layout has been built with the
+late writes yet.
+
+An assertion in the RTL checks in every bench run that the copies equal the
+last run's words while a run is valid. ``make proofs`` proves by k-induction
+that this holds in every reachable state, that the match gives the same
+result as the match on the run words, and that the cell ends follow
+same-cycle writes exactly one cycle late. For the last of these a reference
+in the proof writes the cell ends in the cycle of the header or record, as
+the tables did before, and every cell end of a run must equal the
+reference's value of the previous cycle in each cycle that follows a valid
+cycle of the run. Runs that are not valid are left out, because neither
+side resets its cell ends and a header or record that arrives during reset
+now writes none, while the reference still does. Nothing reads the cell
+ends of such a run, and the header that opens it writes all sixteen. The
+induction closes at two steps. The proof assumes only a reset in the first
+cycle and that no link delivers a header and a record in the same cycle,
+which the link dispatch ensures because it takes a header flit and a
+payload flit in different cycles, and which an assertion in the dispatch
+checks in every bench run.
 
 While idle, the trunk and branches up to the gates, about 1,900 ungated
 flops (3% of the macro's 62,700) and leakage remain. We expect that to come

@@ -252,9 +252,9 @@ module emt_region_tables
       assign run_last_cell[region][run] = last_cell;
 
       // Cell ends are written a cycle after the header or record that moves them. The run's 128 cell-end
-      // registers hang on the header match, and with the match registers in place that load still took 884 ps of
-      // the 909 ps budget at placement with ideal clocks (run 024). Only the feeder reads them, and not before a
-      // timestep begins.
+      // registers hang on the header match, and with the match registers in place that load still missed setup by
+      // 3.9 ps at placement with ideal clocks (run 024). The feeder and the send engine read them only once the
+      // node packets have been loaded.
       logic write_open;
       logic write_store;
 

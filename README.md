@@ -121,7 +121,7 @@ KLayout and rumur (installed by `make model`).
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on both levels, the region tables' proof, the tile flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check |
 | `make bench` | benches of both levels through the sign-off command |
 | `make model` | the two Murphi models |
-| `make proofs` | the k-induction proof (SymbiYosys) that the region tables' match registers always agree with the last run's words |
+| `make proofs` | the k-induction proof (SymbiYosys) that the region tables' match registers always agree with the last run's words and that a valid run's cell ends follow same-cycle writes exactly one cycle late |
 | `make place` | both levels through placement (tile about 10 minutes, top about 25 at 4 threads) |
 | `make images` | placement pictures of both levels |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift, four-state and layout checks |
