@@ -69,11 +69,12 @@ idle-power:
 	scripts/power/idle_power.sh $(RESULTS)/emt_top/base/$(STAGE).v $(RESULTS)/emt_tile/base/$(STAGE).v \
 	  --top-spef $(RESULTS)/emt_top/base/$(STAGE).spef --tile-spef $(RESULTS)/emt_tile/base/$(STAGE).spef --out build/power/run
 
-# Four-state simulation from power-up through reset, on the final netlists
+# Four-state simulation from power-up through reset, on the final netlists. The macro's units act on reset from
+# the third edge; the tiles' chains end on registers behind each tile's root gate, which opens one edge later.
 four-state:
 	python3 scripts/four_state/four_state.py --netlist $(RESULTS)/emt_tile/base/$(STAGE).v --build build/scan/four_tile
 	python3 scripts/four_state/four_state.py --netlist $(RESULTS)/emt_top/base/$(STAGE).v \
-	  --block-netlist $(RESULTS)/emt_tile/base/$(STAGE).v --first-edge 3 --build build/scan/four_top
+	  --block-netlist $(RESULTS)/emt_tile/base/$(STAGE).v --first-edge 3 --edge 'scan_out[15:0]=4' --build build/scan/four_top
 
 clean:
 	rm -rf build/signoff build/flow build/models

@@ -576,7 +576,12 @@ early could send a result or a credit into one still in reset. Every clock
 gate stays open while reset is asserted, so the gated registers see it. The
 tile's root gate takes the reset through one more register on the free
 clock, so it opens from the second edge of a reset; the four-cycle minimum
-leaves the tile's gated registers at least three edges of reset.
+leaves the tile's gated registers at least three edges of reset. Seen from the
+macro's pins, the tiles' gated registers, and the top's registers behind a unit
+gate with its registered enable, act on reset from the fourth edge. The
+four-state check judges each output from the edge at which the registers behind
+it act: the link outputs and the top's two chains from the third, the tiles'
+chains from the fourth.
 
 A reset of the macro clears all its logic. The links drive every
 ``link_*_out`` output to 0, including ready and credit, so a neighbor holds

@@ -102,6 +102,7 @@ def dut_instance(top, checked):
             lines.append(f"  wire [{width - 1}:0] {port};")
     lines.append(f"  localparam int CHECKED = {len(checked)};")
     lines.append("  wire [CHECKED-1:0] unknown;")
+    lines.append("  int first_checked [CHECKED];")
     lines.append("")
     connections = []
     for port in top.ports:
@@ -117,14 +118,51 @@ def dut_instance(top, checked):
     lines.append(",\n".join(connections))
     lines.append("  );")
     lines.append("")
-    for index, port in enumerate(checked):
-        lines.append(f"  assign unknown[{index}] = (^{port}) === 1'bx;")
+    for index, (label, expression, edge) in enumerate(checked):
+        lines.append(f"  assign unknown[{index}] = (^{expression}) === 1'bx;")
+    lines.append("")
+    lines.append("  initial begin")
+    for index, (label, expression, edge) in enumerate(checked):
+        lines.append(f"    first_checked[{index}] = {edge};")
+    lines.append("  end")
     lines.append("")
     lines.append("  task automatic report_signals;")
-    for index, port in enumerate(checked):
-        lines.append(f"    report_signal(\"{port}\", {index});")
+    for index, (label, expression, edge) in enumerate(checked):
+        lines.append(f"    report_signal(\"{label}\", {index});")
     lines.append("  endtask")
     return "\n".join(lines) + "\n"
+
+
+def checked_items(top, ports, first_edge, later):
+    """Labels, expressions and first edges of the checked outputs, with bit ranges split off where --edge names them."""
+    ranges = {}
+    for item in later:
+        match = re.match(r"^(\w+)\[(\d+):(\d+)\]=(\d+)$", item)
+        if not match or match.group(1) not in ports:
+            sys.exit(f"FOUR STATE FAIL: --edge {item} names no checked output as PORT[HIGH:LOW]=EDGE")
+        name, high, low, edge = match.group(1), int(match.group(2)), int(match.group(3)), int(match.group(4))
+        ranges.setdefault(name, []).append((high, low, edge))
+    items = []
+    for port in ports:
+        width = len(top.port_bits(port))
+        if port not in ranges:
+            items.append((port, port, first_edge))
+            continue
+        edges = [first_edge] * width
+        groups = [-1] * width
+        for group, (high, low, edge) in enumerate(ranges[port]):
+            if high >= width or low > high:
+                sys.exit(f"FOUR STATE FAIL: {port}[{high}:{low}] lies outside the port's {width} bits")
+            for bit in range(low, high + 1):
+                edges[bit] = edge
+                groups[bit] = group
+        start = 0
+        for bit in range(1, width + 1):
+            if bit == width or groups[bit] != groups[start]:
+                label = f"{port}[{bit - 1}:{start}]"
+                items.append((label, label, edges[start]))
+                start = bit
+    return items
 
 
 def main():
@@ -136,6 +174,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the compile and for the run")
     parser.add_argument("--first-edge", type=int, default=2,
                         help="first edge after which the outputs are judged (the macro's reset acts from the third)")
+    parser.add_argument("--edge", action="append", default=[], metavar="PORT[HIGH:LOW]=EDGE",
+                        help="bits of an output judged from a later edge; the port's other bits keep --first-edge")
     options = parser.parse_args()
     os.makedirs(options.build, exist_ok=True)
     build = os.path.abspath(options.build)
@@ -153,11 +193,12 @@ def main():
     top = root_module(readers[options.netlist])
     if top.name not in CHECKED:
         sys.exit(f"FOUR STATE FAIL: no list of checked outputs for {top.name}")
-    checked = [port for port in top.ports if top.directions.get(port) == "output" and re.match(CHECKED[top.name], port)]
+    ports = [port for port in top.ports if top.directions.get(port) == "output" and re.match(CHECKED[top.name], port)]
+    checked = checked_items(top, ports, options.first_edge, options.edge)
     if options.drop_reset:
         files = drop_reset(files, readers, library, top, options.drop_reset, build)
 
-    print(f"  checked outputs of {top.name}: {', '.join(checked)}")
+    print(f"  checked outputs of {top.name}: " + ", ".join(f"{label} from edge {edge}" for label, _, edge in checked))
     zero = [port for port in top.ports if top.directions.get(port) == "input" and IDLE_ZERO.search(port)]
     unknown = [port for port in top.ports if top.directions.get(port) == "input" and port not in zero
                and port not in ("clk", "rst_n")]
@@ -178,8 +219,7 @@ def main():
     image = os.path.join(build, "four_state.vvp")
     if os.path.exists(image):
         os.remove(image)
-    command = ["iverilog", "-g2012", "-s", "four_state_tb", f"-Pfour_state_tb.FIRST_CHECKED_EDGE={options.first_edge}",
-               "-I", build, "-o", image, cells] + MEMORY_MODELS + files + [bench]
+    command = ["iverilog", "-g2012", "-s", "four_state_tb", "-I", build, "-o", image, cells] + MEMORY_MODELS + files + [bench]
     code, compile_seconds = run(command, os.path.join(build, "iverilog.log"), options.timeout)
     print(f"  Icarus compile: {compile_seconds:.0f} s, exit {code}")
     failures = []
@@ -202,17 +242,18 @@ def main():
             failures.append(f"the simulation did not finish (exit {code}, see {log})")
 
     # Results
-    print(f"Results for {top.name}: edges {options.first_edge} to 54, rst_n low for edges 1 to 4")
+    print(f"Results for {top.name}: from the edges given above to edge 54, rst_n low for edges 1 to 4")
     passed = 0
-    for port in checked:
-        verdict, detail = results.get(port, ("FAIL", "no result"))
-        print(f"  {port}: {verdict}" + (f" ({detail})" if detail else ""))
+    labels = [label for label, _, _ in checked]
+    for label in labels:
+        verdict, detail = results.get(label, ("FAIL", "no result"))
+        print(f"  {label}: {verdict}" + (f" ({detail})" if detail else ""))
         if verdict == "PASS":
             passed += 1
         else:
-            failures.append(port)
+            failures.append(label)
     for failure in failures:
-        if failure not in checked:
+        if failure not in labels:
             print(f"  {failure}")
     verdict = "PASS" if not failures else "FAIL"
     print(f"FOUR STATE {verdict}: {top.name}, {passed} of {len(checked)} control outputs known "

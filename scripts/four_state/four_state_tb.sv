@@ -4,15 +4,14 @@
 module four_state_tb;
 
   localparam int RESET_EDGES = 4;
-  // The tile acts on rst_n from the second edge, the macro from the third (two register stages)
-  parameter int FIRST_CHECKED_EDGE = 2;
   localparam int EDGES_AFTER_RELEASE = 50;
 
   logic clk;
   logic rst_n;
   int edges;
 
-  // CHECKED, the unknown flags and report_signals come with the instance written for the netlist
+  // CHECKED, the unknown flags, each output's first checked edge and report_signals come with the instance
+  // written for the netlist
   `include "four_state_dut.svh"
 
   int unknown_cycles [CHECKED];
@@ -49,8 +48,8 @@ module four_state_tb;
 
   // Check between edges, then release reset after its fourth edge
   always @(negedge clk) begin
-    if (edges >= FIRST_CHECKED_EDGE) begin
-      for (int index = 0; index < CHECKED; index++) begin
+    for (int index = 0; index < CHECKED; index++) begin
+      if (edges >= first_checked[index]) begin
         if (unknown[index]) begin
           if (unknown_cycles[index] == 0)
             first_unknown[index] = edges;
