@@ -61,8 +61,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ap
 export TNS_END_PERCENT = 10
 
 # Global routing
-# Global route leaves about 70 overflows on M2 to M7 at memory pins and channel mouths, within 14% usage, so it is
-# allowed to finish and detailed routing clears them. Its repair is skipped, since setup misses at the unit clock
-# gates need RTL, not buffers (run 012).
+# Global route may finish with a few overflows at memory pins and channel mouths, which detailed routing clears
+# (run 018; none since run 021). It then repairs on its own parasitics: the output registers of the e and w links
+# drive the wire across the tile through their flops' weak QN and an INVx1 (-27.8 ps at global route, run 022).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0

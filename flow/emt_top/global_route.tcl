@@ -1,7 +1,7 @@
 # Global route of the macro top, in place of the stock step
 # The stock step ends with an incremental route that stops on any overflow (GRT-0116), even where the main route
-# was allowed to finish with a few overflowed cells. Its repair is skipped at the top in any case, so this step
-# keeps only the route itself, and detailed routing clears the remaining overflow.
+# was allowed to finish with a few overflowed cells. This step routes, repairs slew, load and timing on the global
+# route's parasitics when SKIP_INCREMENTAL_REPAIR is 0, and lets the incremental routes finish over congestion too.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -14,6 +14,32 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Repair on the global route
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+  global_connect
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
