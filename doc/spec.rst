@@ -869,8 +869,8 @@ outline at 1.6:1, height in 2.16 um steps           134.784 x 84.24 um
 
 The RTL has shrunk since. It now synthesizes to 4,956 um2 and places at
 5,229 um2, and after the clock tree, hold repair and global route it fills
-53.0% of the core. An outline of about 127.872 x 79.92 um would do, and the
-outline is taken again from the frozen RTL.
+53.0% of the core. An outline of about 127.872 x 79.92 um would do. The
+outline at 60% from the frozen RTL is given under RTL freeze below.
 
 Tiles lie with the long side across the macro. The tile's 162 pins sit on
 the 84.24 um edge that faces the spine, on M4, and take about 31 um of it at
@@ -939,6 +939,30 @@ utilization                                        30.4%
 
 The top is well under its 52%, and the outline is taken again at RTL
 freeze together with the tile's.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a0ccf5a, after the region tables' match
+registers and late cell-end writes, which run 025 needed to meet setup after
+the tree and at global route. Later RTL changes go through the ECO flow. The
+size of the top stays over its ceiling at the freeze.
+
+With the routed tile of run 013 (5,893 um2 of cells) and the routed top of
+run 022 (14,146 um2 of cells and 3,792 um2 of SRAMs), the targets give the
+outline below. The arithmetic is in the record of run 025. It is recorded to
+be locked as a goal, and no layout has been built at it yet.
+
+=================================================  ======================
+outline at the target utilizations                 figure
+=================================================  ======================
+tile core at 60% and 1.6:1, on the grid            125.334 x 78.57 um
+tile outline                                       125.334 x 80.31 um
+macro side, seven bump pitches                     350 um
+spine between the tile columns                     96.0 um wide
+spine utilization                                  49.6%
+macro die area                                     122,500 um2
+=================================================  ======================
 
 Pins
 ~~~~

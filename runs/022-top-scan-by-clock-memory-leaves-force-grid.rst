@@ -39,3 +39,32 @@ failing endpoints. The region tables now hold the worst setup paths (-50.2 ps) a
 on the loads of a run's cell ends, and the force unit's issue address misses by 48.5 ps.
 
 Not done here: a detailed route, and the grid's drop, which only sign-off on a routed database measures.
+
+Detailed route and sign-off
+---------------------------
+
+The detailed route ran at 8 threads in 1 h 57 min (37.2 GB at its peak) and ended with no violation. Sign-off
+(`signoff run signoff/emt_top.toml -j 4 --record`, sources of commit bb380cb) ran up to gatesim and was then
+stopped, because its 9 GB beside run 023's detailed route left under 1.5 GB free. Its drc, mutants, levels, goals
+and record stages did not run, so this run has no verdict line and no row in runs/signoff.csv.
+
+=================================================  ===========  ===========
+figure (routed, sign-off)                          run 021      run 022
+=================================================  ===========  ===========
+setup at SS                                        -113.5 ps    -66.0 ps
+setup endpoints missing, TNS                       2,768        2,814, -71.9 ns
+link outputs at SS                                 -18.5 ps     -53.2 ps (2 ports)
+hold at SS, endpoints missing                      -103.9 ps    -72.0 ps, 104
+hold at FF, endpoints missing                      -70.7 ps     -53.5 ps, 460
+static drop VDD, VSS                               5.97%, 5.75%  1.62%, 1.52%
+port clocks and clock slew (clocks)                open          pass
+pins over the slew limit at SS                     203          153
+=================================================  ===========  ===========
+
+The force memory grid closes the drop and the memory leaves and chain order close the clocks check: both pending
+rows failed as stale. The worst setup path now runs from the sequencer's state into the force unit's issue
+address, and the worst hold path is still the chain crossing from the send engine's queue into the e link
+receiver (-72.0 ps). Equivalence, the RTL match, bench, crossings, parasitics, corners, coverage, power, LVS,
+exceptions, constraints, SDC, macros, routing and gatesim passed. The scan shift passes through all 18 chains. The
+four-state run (the check as of commit 8857cba) passes the tiles' chains from the fourth edge and the link outputs
+from the third, and leaves the top's two chains unknown for one cycle after the third edge, as in run 021.

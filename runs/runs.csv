@@ -20,4 +20,10 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 020,2026-12-23,emt_top,5_1_grt,-881.7,-260681.5,-189.4,106,,14213,112537,a719423
 020,2026-12-23,emt_top,6_final,-729.3,-254895.8,-210.3,,0,14213,112537,a719423
 021,2026-12-23,emt_top,5_1_grt,-91.9,-79993.1,-113.0,0,,14236,112932,1669c29
+021,2026-12-23,emt_top,6_final,-113.5,-85290,-103.9,,0,14236,112932,1669c29
 022,2026-12-23,emt_top,5_1_grt,-50.2,-57115.9,-56.7,0,,13878,108042,b300355
+022,2026-12-23,emt_top,6_final,-66.0,-71930,-72.0,,,14146,108059,bb380cb
+023,2026-12-23,emt_top,4_cts,-40.7,-3551,-37.1,,,,,173d1a1
+023,2026-12-23,emt_top,5_1_grt,-2.7,-65.7,13.7,0,,,,854f6a5
+024,2026-12-23,emt_top,3_place,-3.9,,,,,,,ae3bf67
+025,2026-12-23,emt_top,4_cts,0.3,0.0,-42.9,,,,,bbe06c6
