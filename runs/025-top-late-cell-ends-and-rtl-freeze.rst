@@ -45,7 +45,9 @@ setup after the global route's setup repair        -            -0.5 ps      +0.
 
 Run 025's tree step took 26 minutes against 55 for runs 022 and 023, since its setup repair started from a
 thousand failing endpoints instead of three thousand. Its global route's setup repair ended with no failing
-endpoint after 441 resizes. HOLD_PLACEHOLDER
+endpoint after 441 resizes. Its hold pass had reached -34.2 ps (TNS -7.1 ns) after 500
+iterations, on the tiles' results into the spine's result registers, when its make was stopped to give run 023's
+detailed route memory. The step's process went on without a log.
 
 The top's own two chains now end on free-clock flops (u_link_n/u_transmitter/out_valid and
 u_link_n/u_receiver/credit). The four-state check on a netlist written from run 025's tree database, with the
