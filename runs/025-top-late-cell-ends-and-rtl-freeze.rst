@@ -41,13 +41,24 @@ global route overflow                              0            0            0
 setup at global route before repair                -50.2 ps     -82.5 ps     -57.2 ps
 hold at global route before repair                 -56.7 ps     -46.4 ps     -60.2 ps
 setup after the global route's setup repair        -            -0.5 ps      +0.3 ps, no endpoint missing
+setup and hold at the end of global route          -            -2.7, +13.7 ps  -0.1, +11.1 ps
 =================================================  ===========  ===========  ===========
 
 Run 025's tree step took 26 minutes against 55 for runs 022 and 023, since its setup repair started from a
 thousand failing endpoints instead of three thousand. Its global route's setup repair ended with no failing
 endpoint after 441 resizes. Its hold pass had reached -34.2 ps (TNS -7.1 ns) after 500
 iterations, on the tiles' results into the spine's result registers, when its make was stopped to give run 023's
-detailed route memory. The step's process went on without a log.
+detailed route memory. The step's process went on without a log and wrote its database. Read back with the
+global route's parasitics, that database gives::
+
+    worst slack max -0.1
+    worst slack min 11.1
+    tns max -0.1
+    u_region_tables/match_return[4]$_DFFE_PP_/D   required 1467.37   arrival 1467.49   -0.12
+
+So on the frozen RTL the top meets hold and misses setup by 0.1 ps on one endpoint at global route. Its
+detailed route has not run; the overflow of the repair's incremental routes is not known, since their lines
+were lost with the log.
 
 The top's own two chains now end on free-clock flops (u_link_n/u_transmitter/out_valid and
 u_link_n/u_receiver/credit). The four-state check on a netlist written from run 025's tree database, with the

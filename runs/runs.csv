@@ -27,3 +27,4 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 023,2026-12-23,emt_top,5_1_grt,-2.7,-65.7,13.7,0,,,,854f6a5
 024,2026-12-23,emt_top,3_place,-3.9,,,,,,,ae3bf67
 025,2026-12-23,emt_top,4_cts,0.3,0.0,-42.9,,,,,bbe06c6
+025,2026-12-23,emt_top,5_1_grt,-0.1,-0.1,11.1,,,13996,,bbe06c6

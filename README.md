@@ -19,8 +19,8 @@ The RTL is frozen at commit a0ccf5a. The macro (`emt_top`) is routed to GDS on t
 run closes the IR drop (1.62%) and the clock checks, and leaves setup (-66.0 ps), hold (-72.0 ps), pin slew and
 size open; it was stopped after gatesim for memory, so its DRC and later stages did not run on this layout (run
 021 passed DRC). Two later runs are judged at global route: run 023 balances the unit clock trees and repairs at
-global route (-2.7 ps, hold +13.7 ps), and run 025, on the frozen RTL, meets setup after the tree and after the
-global route's setup repair. Each figure below names the run it comes from, and `runs/` has each run's record.
+global route (-2.7 ps, hold +13.7 ps), and run 025, on the frozen RTL, ends global route at -0.1 ps of setup on one
+endpoint and +11.1 ps of hold. Each figure below names the run it comes from, and `runs/` has each run's record.
 
 ![Routed tile, run 013: standard cells of one tile](runs/013-emt_tile-routed.png)
 
@@ -30,7 +30,7 @@ global route's setup repair. Each figure below names the run it comes from, and 
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | PASS (setup +16.8 ps, hold +6.4 ps, drc, lvs, ir, gatesim, equiv) | run 013, again on f4519de |
 | top sign-off | SIGNOFF PASS | not signed off: slack, electrical and size open; ir and clocks pass (their pending rows failed as stale); stopped after gatesim, so drc, mutants, levels and goals did not run | run 022 (bb380cb) |
-| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | routed: setup -66.0 ps on 2,814 endpoints, hold -72.0 ps at SS and -53.5 ps at FF on up to 460; at global route after repair -2.7 ps and +13.7 ps (run 023); setup +0.3 ps after the tree and after the global route's setup repair (run 025) | runs 022, 023, 025 |
+| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | routed: setup -66.0 ps on 2,814 endpoints, hold -72.0 ps at SS and -53.5 ps at FF on up to 460; at global route after repair -2.7 ps and +13.7 ps (run 023), -0.1 ps on one endpoint and +11.1 ps on the frozen RTL (run 025) | runs 022, 023, 025 |
 | link ports | flops with no logic to the pin, 375 ps inside the copy | inputs +233 ps at global route (run 021); w outputs -53.2 ps routed on 2 ports | runs 021, 022 |
 | reset into the tiles | met | +94.9 ps at global route | run 021 |
 | port registers near the mean clock | within 46.85 ps | met (sign-off clocks check) | run 022 |
@@ -84,7 +84,7 @@ Open (each also in `signoff/pending`):
 - Setup on the routed top of run 022 misses by 66.0 ps on 2,814 endpoints (worst the sequencer's state into the
   force unit's issue address), and two w link outputs by 53.2 ps. Runs 023 and 025, which balance the unit clock
   trees and repair at global route, are not yet routed: run 023 reads -2.7 ps at global route after repair, and run
-  025, on the frozen RTL, +0.3 ps after its setup repair, with its hold repair not run to its end.
+  025, on the frozen RTL, -0.1 ps on one endpoint with +11.1 ps of hold.
 - Hold on run 022 misses by up to 72.0 ps at SS on 104 endpoints and 53.5 ps at FF on 460, worst the chain crossing
   from the send engine's queue into the e link receiver; run 023 leaves +13.7 ps at global route.
 - The ECO stage (flow/scripts/eco.tcl, `make -f flow/Makefile top-eco`) is written but has not run to its end; its
