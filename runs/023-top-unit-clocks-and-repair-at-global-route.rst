@@ -55,3 +55,11 @@ The balanced gates cut the setup TNS after the tree by three quarters, but the w
 left after the tree doubled in TNS, on the tiles' results into the spine's result registers, whose gate now comes
 49 ps later. Repair at global route is what closed the gap: its setup pass took the worst from -82.5 to -0.5 ps in
 836 resizes and 28 buffers, and its hold pass left +13.7 ps. Global route with its repair took 45 minutes.
+
+Detailed route
+--------------
+
+The detailed route started at 8 threads and was killed by the kernel's out-of-memory handler 52 minutes in, in its
+second pass, at 36.4 GB, when a gate-level build of the idle power check (12.6 GB) and a CI run had started
+beside it. It was not restarted: the routed database that matters now is that of the frozen RTL (run 025), whose
+detailed route took the machine next. Run 023 therefore has no routed figures and no sign-off.
