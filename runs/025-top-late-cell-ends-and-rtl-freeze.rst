@@ -67,8 +67,8 @@ routed tile, passes all 18 outputs, the top's chains from the third edge.
 RTL freeze
 ----------
 
-These runs call for no further RTL change to close timing, so the RTL is frozen at commit a0ccf5a. Later changes
-to rtl/ go through the ECO flow of the requirements. Size stays open at the freeze: the top counts about 73,700
+These runs call for no further RTL change to close timing, so the RTL is frozen at commit a0ccf5a. A later change
+to rtl/ comes as an ECO patch with its own sign-off configuration. Size stays open at the freeze: the top counts about 73,700
 cells without buffers and ties against the locked ceiling of 51,000, because the halo run tables, the result
 buffers and the link queues are larger than the plan's estimate, and closing it would need a smaller run table
 design.
