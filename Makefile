@@ -44,8 +44,9 @@ check-tile check-top:
 RESULTS := build/flow/results/asap7
 STAGE ?= 6_final
 
+# Pinned at 10 threads, so that a rebuild repeats the recorded runs; the top's detailed route then peaks near 37 GB.
 final:
-	$(MAKE) -f flow/Makefile final NUM_CORES=8
+	$(MAKE) -f flow/Makefile final NUM_CORES=10
 
 signoff: final
 	status=0; \
