@@ -60,19 +60,31 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) {*}$moves
 
 # Legalize only new and resized cells
+# The link registers are placed FIXED at the spine's edge. One that the repair resizes would overlap its
+# neighbours where it stands (DPL-0033 in the first run of this stage on the top), so it may move for the
+# legalization and is fixed again after it.
 set locked {}
+set unfixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [instance_key $inst]} {
+  set status [$inst getPlacementStatus]
+  set unchanged [expr {[dict exists $before $name] && [dict get $before $name] eq [instance_key $inst]}]
+  if {$status eq "PLACED" && $unchanged} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {$status eq "FIXED" && !$unchanged} {
+    $inst setPlacementStatus PLACED
+    lappend unfixed $inst
   }
 }
+puts "eco resized fixed cells free to move for the legalization: [llength $unfixed]"
 global_route -start_incremental -allow_congestion
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $unfixed {
+  $inst setPlacementStatus FIXED
 }
 check_placement -verbose
 
