@@ -60,9 +60,9 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) {*}$moves
 
 # Legalize only new and resized cells
-# The link registers are placed FIXED at the spine's edge. One that the repair resizes would overlap its
-# neighbours where it stands (DPL-0033 in the first run of this stage on the top), so it may move for the
-# legalization and is fixed again after it.
+# The link registers and their port buffers are placed FIRM at the spine's edge. One that the repair resizes
+# would overlap its neighbours where it stands (DPL-0033 in the first run of this stage on the top), so it may
+# move for the legalization and takes its status back after it.
 set locked {}
 set unfixed {}
 foreach inst [$block getInsts] {
@@ -72,19 +72,20 @@ foreach inst [$block getInsts] {
   if {$status eq "PLACED" && $unchanged} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  } elseif {$status eq "FIXED" && !$unchanged} {
+  } elseif {$status in {FIXED FIRM} && !$unchanged} {
     $inst setPlacementStatus PLACED
-    lappend unfixed $inst
+    lappend unfixed [list $inst $status]
   }
 }
-puts "eco resized fixed cells free to move for the legalization: [llength $unfixed]"
+puts "eco resized FIXED or FIRM cells free to move for the legalization: [llength $unfixed]"
 global_route -start_incremental -allow_congestion
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach inst $unfixed {
-  $inst setPlacementStatus FIXED
+foreach entry $unfixed {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
 }
 check_placement -verbose
 
