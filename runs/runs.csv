@@ -28,3 +28,7 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 024,2026-12-23,emt_top,3_place,-3.9,,,,,,,ae3bf67
 025,2026-12-23,emt_top,4_cts,0.3,0.0,-42.9,,,,,bbe06c6
 025,2026-12-23,emt_top,5_1_grt,-0.1,-0.1,11.1,,,13996,,bbe06c6
+026,2026-12-24,emt_tile,6_final,15.2,0.0,8.9,0,0,5851,,a0dbd3e
+026,2026-12-24,emt_top,4_cts,0.2,0.0,-34.5,,,,,a0dbd3e
+026,2026-12-24,emt_top,5_1_grt,-1.0,-1.9,14.6,0,,,,a0dbd3e
+026,2026-12-24,emt_top,6_final,-32.0,-3383,-11.6,,0,13902,106907,a0dbd3e
