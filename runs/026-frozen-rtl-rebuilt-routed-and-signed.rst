@@ -67,9 +67,9 @@ build had started beside it. Its extraction had finished, and the layout checks 
 (`--out build/signoff/emt_top_026`) ran alone at first; the idle power check and the ECO stage were started beside
 it only after its RTL stage, with the kernel told to kill them first.
 
-Its verdict lines up to the hand-in are in runs/026-emt_top-signoff.txt. 21 checks pass, among them equivalence,
-the RTL match, the gate-level runs, LVS, the grid, the macros, routing and the IR drop (1.49% on VDD, 1.53% on
-VSS). Size, slack and electrical stay open on their pending rows::
+Its verdict lines up to the hand-in are in runs/026-emt_top-signoff.txt. 22 checks pass, among them equivalence,
+the RTL match, the gate-level runs, LVS, the grid, the macros, routing, the mutants and the IR drop (1.49% on VDD,
+1.53% on VSS). Size, slack and electrical stay open on their pending rows::
 
     cells     72,579 without buffers and ties, at most 51,000
     setup     func SS -32.0 ps, 374 of 36,296 endpoints, TNS -3.38 ns, e link read pointer to the region tables
@@ -80,13 +80,12 @@ VSS). Size, slack and electrical stay open on their pending rows::
 The clock check fails on clock slew at TT: 134 of 17,408 register clock pins are over 60 ps, worst 86.7 ps at
 u_force_unit/g_queue[7].u_queue/g_entry[7].entry[67]. All of them hang on 11 leaf nets of the force unit's queue 7,
 where the tree drives 9 to 14 registers from each level-3 buffer (BUFx12) with no leaf buffer, spread over up to
-40 um beside the force memories; the other queues' trees have leaf buffers. Run 022's clock check passed. The
+40 um; the trees of queues 0 and 6, which were looked at too, have leaf buffers. Run 022's clock check passed. The
 miss now stands in signoff/pending as emt_top:clocks. Port clock skew passes.
 
-The DRC of the top (320 windows at 4 jobs) had finished 135 windows after 80 minutes, beside the other stages, and
-was still running at the hand-in with its mutants, so drc, mutants, levels, goals and the record were not run to
-their end on this layout, and the top's rows in runs/signoff.csv are still those of run 021. Run 021's DRC passed, and the detailed
-route left no violation.
+The DRC of the top (320 windows at 4 jobs) had finished 214 windows at the hand-in, after 100 minutes beside the
+other stages, so drc, levels, goals and the record were not run to their end on this layout, and the top's rows in
+runs/signoff.csv are still those of run 021. Run 021's DRC passed, and the detailed route left no violation.
 
 The project's own checks
 ------------------------
@@ -124,4 +123,8 @@ slew misses over both corners), repaired hold to its 15 ps margin with 798 buffe
 then stopped at the legalization's check (DPL-0033): two w link output registers, which the flow places FIRM at
 the spine's edge with their port buffers, had been sized up where they stand and overlapped their neighbours. The
 stage now lets resized FIXED or FIRM cells move for the legalization and gives them their status back (commits
-34eef7b and 13e3489; the first took the registers for FIXED, and a second run stopped alike). ECO_RERUN_PLACEHOLDER
+34eef7b and 13e3489; the first took the registers for FIXED, and a second run stopped alike). A third run passed the
+legalization (3 resized FIRM cells moved; 857 cells added, 77 resized, 1,908 nets to reroute) and started the
+detailed route, whose first iteration works over the whole top: it held 32 GB at 6 threads about ten minutes in,
+and was stopped then, so that a CI run beside it kept its memory. The stage has not yet run to its end; on the top
+it needs the machine to itself, as the flow's detailed route does.

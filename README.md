@@ -11,14 +11,14 @@ cells.
 
 The RTL is frozen at commit a0ccf5a. Run 026 rebuilt both levels from the committed files of commit a0dbd3e
 (the frozen RTL) with `make final` at 10 threads and took both to GDS. The tile (`emt_tile`) is signed off:
-`signoff run signoff/emt_tile.toml` gives SIGNOFF PASS on run 026's routed tile (setup +15.2 ps, hold +8.9 ps), as it
-did on run 013. The macro (`emt_top`) is routed with no routing violation and has run through every check of
-`signoff run signoff/emt_top.toml` in both modes at every corner: 21 checks pass, among them equivalence, the RTL match, gate-level runs, LVS, routing and the IR drop
-(1.49% and 1.53%); size, slack (setup -32.0 ps, hold -11.6 ps at FF) and electrical stay open; the clock check
-fails on the clock slew of one force queue's leaf nets at TT, which now has its own pending row. Its DRC and
-mutants were still running at the hand-in, so they, levels and goals have no verdict on this layout (run 021's DRC
-passed). Each figure below names the
-run it comes from, and `runs/` has each run's record (run 026: runs/026-frozen-rtl-rebuilt-routed-and-signed.rst).
+`signoff run signoff/emt_tile.toml` gives SIGNOFF PASS on run 026's routed tile (setup +15.2 ps, hold +8.9 ps), as
+it did on run 013. The macro (`emt_top`) is routed with no routing violation, and `signoff run
+signoff/emt_top.toml` has timed it in both modes at every corner: 22 checks pass, among them equivalence, the RTL
+match, gate-level runs, LVS, routing, the IR drop (1.49% and 1.53%) and the mutants; size, slack (setup -32.0 ps,
+hold -11.6 ps at FF) and electrical stay open; the clock check fails on the clock slew of one force queue's leaf
+nets at TT, which now has its own pending row. Its DRC was still running at the hand-in (214 of 320 windows), so
+it, levels and goals have no verdict on this layout (run 021's DRC passed). Each figure below names the run it
+comes from, and `runs/` has each run's record (run 026: runs/026-frozen-rtl-rebuilt-routed-and-signed.rst).
 
 ![Routed tile, run 026: standard cells of one tile](runs/026-emt_tile-routed.png)
 
@@ -27,8 +27,8 @@ run it comes from, and `runs/` has each run's record (run 026: runs/026-frozen-r
 | target | specification | measured | source |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | PASS (setup +15.2 ps, hold +8.9 ps, drc, lvs, ir, gatesim, equiv) | run 026 (a0dbd3e), as run 013 |
-| top sign-off | SIGNOFF PASS | not signed off: size, slack and electrical open, clocks fail (clock slew at TT, 134 pins); 21 checks pass; drc and mutants not finished at the hand-in | run 026 (a0dbd3e) |
-| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | routed: setup -32.0 ps on 374 endpoints (TNS -3.38 ns), hold -4.6 ps at TT and -11.6 ps at FF on up to 10 w link inputs; at global route -1.0 ps and +14.6 ps | run 026 |
+| top sign-off | SIGNOFF PASS | not signed off: size, slack and electrical open, clocks fail (clock slew at TT, 134 pins); 22 checks pass, mutants among them; drc not finished at the hand-in | run 026 (a0dbd3e) |
+| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | routed: setup -32.0 ps on 374 endpoints (TNS -3.38 ns), hold -4.6 ps at TT and -11.6 ps at FF on up to 10 endpoints, worst a w link input; at global route -1.0 ps and +14.6 ps | run 026 |
 | link ports | flops with no logic to the pin, 375 ps inside the copy | w link output -3.2 ps on 1 port routed, w link inputs miss hold by up to 11.6 ps at FF | run 026 |
 | reset into the tiles | met | +94.9 ps at global route | run 021 |
 | port registers near the mean clock | within 46.85 ps | met (sign-off clocks check: port clock skew passes) | run 026 |
@@ -41,7 +41,7 @@ run it comes from, and `runs/` has each run's record (run 026: runs/026-frozen-r
 | utilization | 60% per tile, 52% at the top | tile 53.0%, top 28.2% routed; 59.8% and 49.6% at the recorded outline | runs 026, 025 |
 | channels between tiles | at most 10 um | 2.016 um, 9.984 um at mid-height | run 010 |
 | clock insertion and skew | 600 ps and 100 ps flat (tile share 300 ps) | flat at SS: 616.8 ps insertion, 119.7 ps skew; tile tree 311.1 ps; tile pins 12.8 ps apart; all pass at FF | run 026, clock hierarchy check |
-| flat timing | met across the hierarchy | func setup -38.2 ps at SS (w link output port), hold -29.5 ps at SS, -27.3 ps at FF (w link inputs) | run 026, flat timing check |
+| flat timing | met across the hierarchy | func setup -38.2 ps at SS (w link output port), hold -29.5 ps at SS, -27.3 ps at FF (worst at a w link input) | run 026, flat timing check |
 | IR drop | 2% per supply | 1.49% VDD, 1.53% VSS routed (sign-off ir) | run 026 |
 | Liberty port arcs | within 10 ps of the routed netlist | 484 of 488 arcs at SS, 486 at FF; scan_out arcs off by up to 50.8 ps | view arcs check, run 026 |
 | coverage | 90% of lines and branches | passes on both levels (sign-off coverage check) | commit 1669c29 |
@@ -73,7 +73,8 @@ Closed:
   the routed database one corner per session without the output load.
 - The top routed to GDS with no routing violation. Its sign-off run passes design, structure, placement,
   crossings, equivalence, grid, bench, coverage, RTL match, parasitics, corners, LVS, macros, exceptions,
-  constraints, SDC, power, routing, IR drop (1.49% VDD, 1.53% VSS) and the gate-level runs.
+  constraints, SDC, power, routing, IR drop (1.49% VDD, 1.53% VSS), the gate-level runs and
+  the mutants.
 - On the routed top: scan shift through all 18 chains, four-state with all 18 control outputs known, the scan port
   proof, pin matching, utilization and SLVT share (0.6%); at FF all seven clock hierarchy budgets.
 - The e and w link registers at the spine's edge with their port buffers at the pins, which took global route from
@@ -83,11 +84,12 @@ Open (each also in `signoff/pending`):
 
 - Setup on the routed top misses by 32.0 ps on 374 endpoints (TNS -3.38 ns), worst the e link receiver's read
   pointer into the region tables' run fields through an 80-load placement buffer, and one w link output by 3.2 ps;
-  global route had left -1.0 ps. Hold misses by 4.6 ps at TT and 11.6 ps at FF on up to 10 w link inputs.
-- The ECO stage (flow/scripts/eco.tcl, `make -f flow/Makefile top-eco`) has not run to its end. Its first run on
-  the routed top repaired setup and hold (798 hold buffers, 77 resizes) and then stopped at legalization
-  (DPL-0033), because two resized w link output registers are placed FIXED; the stage now frees resized FIXED cells
-  for the legalization and fixes them again, and has not yet been seen to pass.
+  global route had left -1.0 ps. Hold misses by 4.6 ps at TT and 11.6 ps at FF on up to 10 endpoints, worst the
+  w link input link_w_in_data[51].
+- The ECO stage (flow/scripts/eco.tcl, `make -f flow/Makefile top-eco`) has not run to its end. On a copy of the
+  routed top it repaired setup and hold (857 cells added, 77 resized) and passed the legalization once resized FIRM
+  link registers were let move; its detailed route, which holds 32 GB at 6 threads, was stopped in its first
+  iteration to keep memory for a CI run (run 026's record).
 - 113 pins over the slew limit at SS (142 at FF), worst 0.479 ns against 0.32 ns at a placement buffer's input.
 - Clock slew: 134 register clock pins of the force unit's queue 7 reach 86.7 ps at TT against 60 ps, on leaf nets
   that drive 9 to 14 registers over up to 40 um from a level-3 tree buffer with no leaf buffer.
