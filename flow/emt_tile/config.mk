@@ -27,7 +27,22 @@ export PDN_TCL = $(FLOW_DIR)/emt_tile/pdn.tcl
 export SCAN_CHAINS = 2
 
 # Placement
-export PLACE_DENSITY = 0.68
+# The target density is the uniform density of the placed cells plus the flow's one point, so that they spread
+# over the whole core. At 0.68 against a uniform 0.57 the placer packed the cells toward the pin edge and left
+# the sixth of the core farthest from it empty.
+export PLACE_DENSITY_LB_ADDON = 0
 
 # Clock tree
+# Leaf clusters of up to 40 registers within 60 um and BUFx16f buffers give the register tree three levels below
+# the root gate instead of five. With the shared arguments, run 027's tile had 325 ps of insertion and 52 ps of
+# skew at SS.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_DIR)/emt_tile/clock_root.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/emt_tile/post_clock_tree.tcl
+
+# Hold margin
+# The repair after global routing holds every endpoint to this margin, scan inputs too. At 15 ps it added about
+# 3,300 hold buffers there and took the tile past 60% utilization, at 10 ps about 1,000. At 10 ps the routed
+# tile keeps only 2.9 ps at FF on its scan inputs, less than the 4 to 6 ps that flat timing takes off.
+export HOLD_SLACK_MARGIN = 10
