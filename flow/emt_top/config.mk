@@ -51,16 +51,20 @@ export PLACE_DENSITY = 0.55
 export PLACE_AFTER_GLOBAL_TCL = $(FLOW_DIR)/emt_top/link_register_placement.tcl
 
 # Clock tree
-# Memories join the register tree after the build, and the trunk from the mid-south pin keeps its wider rule.
-# The unit clock gates sit on the tiles' branch of the tree, about 400 ps ahead of the registers that drive their
-# enables, so several thousand endpoints miss after the tree (run 012). Repair then works on the worst tenth.
+# The tree builder sees only the top's registers and unit clock gates. Memories join the register tree after the
+# build, and the tiles hang from a trunk of our own: up the middle of the spine from the mid-south pin to a
+# centre node, then a symmetric H to the eight tile pins (clock_trunk.tcl). The top's tree hangs from the same
+# node, and a delay line there sets the top's registers level with the tiles' (trunk_balance.tcl).
 export PRE_CTS_TCL = $(FLOW_DIR)/emt_top/clock_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/emt_top/clock_post.tcl
 # Leaf clusters are capped at 12 registers within 30 um. With the builder's own choice (up to 30 within 50 um),
 # the leaf nets of one force queue reached 86.7 ps of clock slew at TT against 60 (run 026).
+# The tree's buffers are SLVT: in LVT the top's registers came 58 ps after the tiles' even with the unit gates
+# on the trunk, which would have pushed the tile pins past 250 ps.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
                   -repair_clock_nets -balance_levels -apply_ndr root_only \
-                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Repair works on the worst tenth of the endpoints.
 export TNS_END_PERCENT = 10
 
 # Global routing
