@@ -44,5 +44,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/emt_tile/post_clock_tree.tcl
 # Hold margin
 # The repair after global routing holds every endpoint to this margin, scan inputs too. At 15 ps it added about
 # 3,300 hold buffers there and took the tile past 60% utilization, at 10 ps about 1,000. At 10 ps the routed
-# tile keeps only 2.9 ps at FF on its scan inputs, less than the 4 to 6 ps that flat timing takes off.
-export HOLD_SLACK_MARGIN = 10
+# tile kept only 2.9 ps at FF on its scan inputs, less than the 4 to 6 ps that flat timing takes off; the route
+# took about 7 ps off the global-route figure. 13 ps leaves about 6 ps at FF after the route.
+export HOLD_SLACK_MARGIN = 13
