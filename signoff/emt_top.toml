@@ -48,108 +48,106 @@ reason = "scan path only: each tile's scan input reaches its chain's first flop 
 [power]
 workload = "test=workload"
 # Each rail is fed at its bumps, 16 um wide on a 50 um grid, VDD centred at (12.5 + 50i, 12.5 + 50j) um and VSS
-# at (37.5 + 50i, 37.5 + 50j) um: three points on the M9 strap under each bump, 5 um apart. The straps stand
-# 0.8 um left of the bump centres (pdn.tcl takes pdngen's offset as the strap's edge, and pdngen takes it as its
-# centre), so the points follow the straps.
+# at (37.5 + 50i, 37.5 + 50j) um: three points on the M9 strap centred under each bump, 5 um apart.
 sources.VDD = [
-  ["M9", 11.7, 7.5], ["M9", 11.7, 12.5], ["M9", 11.7, 17.5],
-  ["M9", 11.7, 57.5], ["M9", 11.7, 62.5], ["M9", 11.7, 67.5],
-  ["M9", 11.7, 107.5], ["M9", 11.7, 112.5], ["M9", 11.7, 117.5],
-  ["M9", 11.7, 157.5], ["M9", 11.7, 162.5], ["M9", 11.7, 167.5],
-  ["M9", 11.7, 207.5], ["M9", 11.7, 212.5], ["M9", 11.7, 217.5],
-  ["M9", 11.7, 257.5], ["M9", 11.7, 262.5], ["M9", 11.7, 267.5],
-  ["M9", 11.7, 307.5], ["M9", 11.7, 312.5], ["M9", 11.7, 317.5],
-  ["M9", 61.7, 7.5], ["M9", 61.7, 12.5], ["M9", 61.7, 17.5],
-  ["M9", 61.7, 57.5], ["M9", 61.7, 62.5], ["M9", 61.7, 67.5],
-  ["M9", 61.7, 107.5], ["M9", 61.7, 112.5], ["M9", 61.7, 117.5],
-  ["M9", 61.7, 157.5], ["M9", 61.7, 162.5], ["M9", 61.7, 167.5],
-  ["M9", 61.7, 207.5], ["M9", 61.7, 212.5], ["M9", 61.7, 217.5],
-  ["M9", 61.7, 257.5], ["M9", 61.7, 262.5], ["M9", 61.7, 267.5],
-  ["M9", 61.7, 307.5], ["M9", 61.7, 312.5], ["M9", 61.7, 317.5],
-  ["M9", 111.7, 7.5], ["M9", 111.7, 12.5], ["M9", 111.7, 17.5],
-  ["M9", 111.7, 57.5], ["M9", 111.7, 62.5], ["M9", 111.7, 67.5],
-  ["M9", 111.7, 107.5], ["M9", 111.7, 112.5], ["M9", 111.7, 117.5],
-  ["M9", 111.7, 157.5], ["M9", 111.7, 162.5], ["M9", 111.7, 167.5],
-  ["M9", 111.7, 207.5], ["M9", 111.7, 212.5], ["M9", 111.7, 217.5],
-  ["M9", 111.7, 257.5], ["M9", 111.7, 262.5], ["M9", 111.7, 267.5],
-  ["M9", 111.7, 307.5], ["M9", 111.7, 312.5], ["M9", 111.7, 317.5],
-  ["M9", 161.7, 7.5], ["M9", 161.7, 12.5], ["M9", 161.7, 17.5],
-  ["M9", 161.7, 57.5], ["M9", 161.7, 62.5], ["M9", 161.7, 67.5],
-  ["M9", 161.7, 107.5], ["M9", 161.7, 112.5], ["M9", 161.7, 117.5],
-  ["M9", 161.7, 157.5], ["M9", 161.7, 162.5], ["M9", 161.7, 167.5],
-  ["M9", 161.7, 207.5], ["M9", 161.7, 212.5], ["M9", 161.7, 217.5],
-  ["M9", 161.7, 257.5], ["M9", 161.7, 262.5], ["M9", 161.7, 267.5],
-  ["M9", 161.7, 307.5], ["M9", 161.7, 312.5], ["M9", 161.7, 317.5],
-  ["M9", 211.7, 7.5], ["M9", 211.7, 12.5], ["M9", 211.7, 17.5],
-  ["M9", 211.7, 57.5], ["M9", 211.7, 62.5], ["M9", 211.7, 67.5],
-  ["M9", 211.7, 107.5], ["M9", 211.7, 112.5], ["M9", 211.7, 117.5],
-  ["M9", 211.7, 157.5], ["M9", 211.7, 162.5], ["M9", 211.7, 167.5],
-  ["M9", 211.7, 207.5], ["M9", 211.7, 212.5], ["M9", 211.7, 217.5],
-  ["M9", 211.7, 257.5], ["M9", 211.7, 262.5], ["M9", 211.7, 267.5],
-  ["M9", 211.7, 307.5], ["M9", 211.7, 312.5], ["M9", 211.7, 317.5],
-  ["M9", 261.7, 7.5], ["M9", 261.7, 12.5], ["M9", 261.7, 17.5],
-  ["M9", 261.7, 57.5], ["M9", 261.7, 62.5], ["M9", 261.7, 67.5],
-  ["M9", 261.7, 107.5], ["M9", 261.7, 112.5], ["M9", 261.7, 117.5],
-  ["M9", 261.7, 157.5], ["M9", 261.7, 162.5], ["M9", 261.7, 167.5],
-  ["M9", 261.7, 207.5], ["M9", 261.7, 212.5], ["M9", 261.7, 217.5],
-  ["M9", 261.7, 257.5], ["M9", 261.7, 262.5], ["M9", 261.7, 267.5],
-  ["M9", 261.7, 307.5], ["M9", 261.7, 312.5], ["M9", 261.7, 317.5],
-  ["M9", 311.7, 7.5], ["M9", 311.7, 12.5], ["M9", 311.7, 17.5],
-  ["M9", 311.7, 57.5], ["M9", 311.7, 62.5], ["M9", 311.7, 67.5],
-  ["M9", 311.7, 107.5], ["M9", 311.7, 112.5], ["M9", 311.7, 117.5],
-  ["M9", 311.7, 157.5], ["M9", 311.7, 162.5], ["M9", 311.7, 167.5],
-  ["M9", 311.7, 207.5], ["M9", 311.7, 212.5], ["M9", 311.7, 217.5],
-  ["M9", 311.7, 257.5], ["M9", 311.7, 262.5], ["M9", 311.7, 267.5],
-  ["M9", 311.7, 307.5], ["M9", 311.7, 312.5], ["M9", 311.7, 317.5],
+  ["M9", 12.5, 7.5], ["M9", 12.5, 12.5], ["M9", 12.5, 17.5],
+  ["M9", 12.5, 57.5], ["M9", 12.5, 62.5], ["M9", 12.5, 67.5],
+  ["M9", 12.5, 107.5], ["M9", 12.5, 112.5], ["M9", 12.5, 117.5],
+  ["M9", 12.5, 157.5], ["M9", 12.5, 162.5], ["M9", 12.5, 167.5],
+  ["M9", 12.5, 207.5], ["M9", 12.5, 212.5], ["M9", 12.5, 217.5],
+  ["M9", 12.5, 257.5], ["M9", 12.5, 262.5], ["M9", 12.5, 267.5],
+  ["M9", 12.5, 307.5], ["M9", 12.5, 312.5], ["M9", 12.5, 317.5],
+  ["M9", 62.5, 7.5], ["M9", 62.5, 12.5], ["M9", 62.5, 17.5],
+  ["M9", 62.5, 57.5], ["M9", 62.5, 62.5], ["M9", 62.5, 67.5],
+  ["M9", 62.5, 107.5], ["M9", 62.5, 112.5], ["M9", 62.5, 117.5],
+  ["M9", 62.5, 157.5], ["M9", 62.5, 162.5], ["M9", 62.5, 167.5],
+  ["M9", 62.5, 207.5], ["M9", 62.5, 212.5], ["M9", 62.5, 217.5],
+  ["M9", 62.5, 257.5], ["M9", 62.5, 262.5], ["M9", 62.5, 267.5],
+  ["M9", 62.5, 307.5], ["M9", 62.5, 312.5], ["M9", 62.5, 317.5],
+  ["M9", 112.5, 7.5], ["M9", 112.5, 12.5], ["M9", 112.5, 17.5],
+  ["M9", 112.5, 57.5], ["M9", 112.5, 62.5], ["M9", 112.5, 67.5],
+  ["M9", 112.5, 107.5], ["M9", 112.5, 112.5], ["M9", 112.5, 117.5],
+  ["M9", 112.5, 157.5], ["M9", 112.5, 162.5], ["M9", 112.5, 167.5],
+  ["M9", 112.5, 207.5], ["M9", 112.5, 212.5], ["M9", 112.5, 217.5],
+  ["M9", 112.5, 257.5], ["M9", 112.5, 262.5], ["M9", 112.5, 267.5],
+  ["M9", 112.5, 307.5], ["M9", 112.5, 312.5], ["M9", 112.5, 317.5],
+  ["M9", 162.5, 7.5], ["M9", 162.5, 12.5], ["M9", 162.5, 17.5],
+  ["M9", 162.5, 57.5], ["M9", 162.5, 62.5], ["M9", 162.5, 67.5],
+  ["M9", 162.5, 107.5], ["M9", 162.5, 112.5], ["M9", 162.5, 117.5],
+  ["M9", 162.5, 157.5], ["M9", 162.5, 162.5], ["M9", 162.5, 167.5],
+  ["M9", 162.5, 207.5], ["M9", 162.5, 212.5], ["M9", 162.5, 217.5],
+  ["M9", 162.5, 257.5], ["M9", 162.5, 262.5], ["M9", 162.5, 267.5],
+  ["M9", 162.5, 307.5], ["M9", 162.5, 312.5], ["M9", 162.5, 317.5],
+  ["M9", 212.5, 7.5], ["M9", 212.5, 12.5], ["M9", 212.5, 17.5],
+  ["M9", 212.5, 57.5], ["M9", 212.5, 62.5], ["M9", 212.5, 67.5],
+  ["M9", 212.5, 107.5], ["M9", 212.5, 112.5], ["M9", 212.5, 117.5],
+  ["M9", 212.5, 157.5], ["M9", 212.5, 162.5], ["M9", 212.5, 167.5],
+  ["M9", 212.5, 207.5], ["M9", 212.5, 212.5], ["M9", 212.5, 217.5],
+  ["M9", 212.5, 257.5], ["M9", 212.5, 262.5], ["M9", 212.5, 267.5],
+  ["M9", 212.5, 307.5], ["M9", 212.5, 312.5], ["M9", 212.5, 317.5],
+  ["M9", 262.5, 7.5], ["M9", 262.5, 12.5], ["M9", 262.5, 17.5],
+  ["M9", 262.5, 57.5], ["M9", 262.5, 62.5], ["M9", 262.5, 67.5],
+  ["M9", 262.5, 107.5], ["M9", 262.5, 112.5], ["M9", 262.5, 117.5],
+  ["M9", 262.5, 157.5], ["M9", 262.5, 162.5], ["M9", 262.5, 167.5],
+  ["M9", 262.5, 207.5], ["M9", 262.5, 212.5], ["M9", 262.5, 217.5],
+  ["M9", 262.5, 257.5], ["M9", 262.5, 262.5], ["M9", 262.5, 267.5],
+  ["M9", 262.5, 307.5], ["M9", 262.5, 312.5], ["M9", 262.5, 317.5],
+  ["M9", 312.5, 7.5], ["M9", 312.5, 12.5], ["M9", 312.5, 17.5],
+  ["M9", 312.5, 57.5], ["M9", 312.5, 62.5], ["M9", 312.5, 67.5],
+  ["M9", 312.5, 107.5], ["M9", 312.5, 112.5], ["M9", 312.5, 117.5],
+  ["M9", 312.5, 157.5], ["M9", 312.5, 162.5], ["M9", 312.5, 167.5],
+  ["M9", 312.5, 207.5], ["M9", 312.5, 212.5], ["M9", 312.5, 217.5],
+  ["M9", 312.5, 257.5], ["M9", 312.5, 262.5], ["M9", 312.5, 267.5],
+  ["M9", 312.5, 307.5], ["M9", 312.5, 312.5], ["M9", 312.5, 317.5],
 ]
 sources.VSS = [
-  ["M9", 36.7, 32.5], ["M9", 36.7, 37.5], ["M9", 36.7, 42.5],
-  ["M9", 36.7, 82.5], ["M9", 36.7, 87.5], ["M9", 36.7, 92.5],
-  ["M9", 36.7, 132.5], ["M9", 36.7, 137.5], ["M9", 36.7, 142.5],
-  ["M9", 36.7, 182.5], ["M9", 36.7, 187.5], ["M9", 36.7, 192.5],
-  ["M9", 36.7, 232.5], ["M9", 36.7, 237.5], ["M9", 36.7, 242.5],
-  ["M9", 36.7, 282.5], ["M9", 36.7, 287.5], ["M9", 36.7, 292.5],
-  ["M9", 36.7, 332.5], ["M9", 36.7, 337.5], ["M9", 36.7, 342.5],
-  ["M9", 86.7, 32.5], ["M9", 86.7, 37.5], ["M9", 86.7, 42.5],
-  ["M9", 86.7, 82.5], ["M9", 86.7, 87.5], ["M9", 86.7, 92.5],
-  ["M9", 86.7, 132.5], ["M9", 86.7, 137.5], ["M9", 86.7, 142.5],
-  ["M9", 86.7, 182.5], ["M9", 86.7, 187.5], ["M9", 86.7, 192.5],
-  ["M9", 86.7, 232.5], ["M9", 86.7, 237.5], ["M9", 86.7, 242.5],
-  ["M9", 86.7, 282.5], ["M9", 86.7, 287.5], ["M9", 86.7, 292.5],
-  ["M9", 86.7, 332.5], ["M9", 86.7, 337.5], ["M9", 86.7, 342.5],
-  ["M9", 136.7, 32.5], ["M9", 136.7, 37.5], ["M9", 136.7, 42.5],
-  ["M9", 136.7, 82.5], ["M9", 136.7, 87.5], ["M9", 136.7, 92.5],
-  ["M9", 136.7, 132.5], ["M9", 136.7, 137.5], ["M9", 136.7, 142.5],
-  ["M9", 136.7, 182.5], ["M9", 136.7, 187.5], ["M9", 136.7, 192.5],
-  ["M9", 136.7, 232.5], ["M9", 136.7, 237.5], ["M9", 136.7, 242.5],
-  ["M9", 136.7, 282.5], ["M9", 136.7, 287.5], ["M9", 136.7, 292.5],
-  ["M9", 136.7, 332.5], ["M9", 136.7, 337.5], ["M9", 136.7, 342.5],
-  ["M9", 186.7, 32.5], ["M9", 186.7, 37.5], ["M9", 186.7, 42.5],
-  ["M9", 186.7, 82.5], ["M9", 186.7, 87.5], ["M9", 186.7, 92.5],
-  ["M9", 186.7, 132.5], ["M9", 186.7, 137.5], ["M9", 186.7, 142.5],
-  ["M9", 186.7, 182.5], ["M9", 186.7, 187.5], ["M9", 186.7, 192.5],
-  ["M9", 186.7, 232.5], ["M9", 186.7, 237.5], ["M9", 186.7, 242.5],
-  ["M9", 186.7, 282.5], ["M9", 186.7, 287.5], ["M9", 186.7, 292.5],
-  ["M9", 186.7, 332.5], ["M9", 186.7, 337.5], ["M9", 186.7, 342.5],
-  ["M9", 236.7, 32.5], ["M9", 236.7, 37.5], ["M9", 236.7, 42.5],
-  ["M9", 236.7, 82.5], ["M9", 236.7, 87.5], ["M9", 236.7, 92.5],
-  ["M9", 236.7, 132.5], ["M9", 236.7, 137.5], ["M9", 236.7, 142.5],
-  ["M9", 236.7, 182.5], ["M9", 236.7, 187.5], ["M9", 236.7, 192.5],
-  ["M9", 236.7, 232.5], ["M9", 236.7, 237.5], ["M9", 236.7, 242.5],
-  ["M9", 236.7, 282.5], ["M9", 236.7, 287.5], ["M9", 236.7, 292.5],
-  ["M9", 236.7, 332.5], ["M9", 236.7, 337.5], ["M9", 236.7, 342.5],
-  ["M9", 286.7, 32.5], ["M9", 286.7, 37.5], ["M9", 286.7, 42.5],
-  ["M9", 286.7, 82.5], ["M9", 286.7, 87.5], ["M9", 286.7, 92.5],
-  ["M9", 286.7, 132.5], ["M9", 286.7, 137.5], ["M9", 286.7, 142.5],
-  ["M9", 286.7, 182.5], ["M9", 286.7, 187.5], ["M9", 286.7, 192.5],
-  ["M9", 286.7, 232.5], ["M9", 286.7, 237.5], ["M9", 286.7, 242.5],
-  ["M9", 286.7, 282.5], ["M9", 286.7, 287.5], ["M9", 286.7, 292.5],
-  ["M9", 286.7, 332.5], ["M9", 286.7, 337.5], ["M9", 286.7, 342.5],
-  ["M9", 336.7, 32.5], ["M9", 336.7, 37.5], ["M9", 336.7, 42.5],
-  ["M9", 336.7, 82.5], ["M9", 336.7, 87.5], ["M9", 336.7, 92.5],
-  ["M9", 336.7, 132.5], ["M9", 336.7, 137.5], ["M9", 336.7, 142.5],
-  ["M9", 336.7, 182.5], ["M9", 336.7, 187.5], ["M9", 336.7, 192.5],
-  ["M9", 336.7, 232.5], ["M9", 336.7, 237.5], ["M9", 336.7, 242.5],
-  ["M9", 336.7, 282.5], ["M9", 336.7, 287.5], ["M9", 336.7, 292.5],
-  ["M9", 336.7, 332.5], ["M9", 336.7, 337.5], ["M9", 336.7, 342.5],
+  ["M9", 37.5, 32.5], ["M9", 37.5, 37.5], ["M9", 37.5, 42.5],
+  ["M9", 37.5, 82.5], ["M9", 37.5, 87.5], ["M9", 37.5, 92.5],
+  ["M9", 37.5, 132.5], ["M9", 37.5, 137.5], ["M9", 37.5, 142.5],
+  ["M9", 37.5, 182.5], ["M9", 37.5, 187.5], ["M9", 37.5, 192.5],
+  ["M9", 37.5, 232.5], ["M9", 37.5, 237.5], ["M9", 37.5, 242.5],
+  ["M9", 37.5, 282.5], ["M9", 37.5, 287.5], ["M9", 37.5, 292.5],
+  ["M9", 37.5, 332.5], ["M9", 37.5, 337.5], ["M9", 37.5, 342.5],
+  ["M9", 87.5, 32.5], ["M9", 87.5, 37.5], ["M9", 87.5, 42.5],
+  ["M9", 87.5, 82.5], ["M9", 87.5, 87.5], ["M9", 87.5, 92.5],
+  ["M9", 87.5, 132.5], ["M9", 87.5, 137.5], ["M9", 87.5, 142.5],
+  ["M9", 87.5, 182.5], ["M9", 87.5, 187.5], ["M9", 87.5, 192.5],
+  ["M9", 87.5, 232.5], ["M9", 87.5, 237.5], ["M9", 87.5, 242.5],
+  ["M9", 87.5, 282.5], ["M9", 87.5, 287.5], ["M9", 87.5, 292.5],
+  ["M9", 87.5, 332.5], ["M9", 87.5, 337.5], ["M9", 87.5, 342.5],
+  ["M9", 137.5, 32.5], ["M9", 137.5, 37.5], ["M9", 137.5, 42.5],
+  ["M9", 137.5, 82.5], ["M9", 137.5, 87.5], ["M9", 137.5, 92.5],
+  ["M9", 137.5, 132.5], ["M9", 137.5, 137.5], ["M9", 137.5, 142.5],
+  ["M9", 137.5, 182.5], ["M9", 137.5, 187.5], ["M9", 137.5, 192.5],
+  ["M9", 137.5, 232.5], ["M9", 137.5, 237.5], ["M9", 137.5, 242.5],
+  ["M9", 137.5, 282.5], ["M9", 137.5, 287.5], ["M9", 137.5, 292.5],
+  ["M9", 137.5, 332.5], ["M9", 137.5, 337.5], ["M9", 137.5, 342.5],
+  ["M9", 187.5, 32.5], ["M9", 187.5, 37.5], ["M9", 187.5, 42.5],
+  ["M9", 187.5, 82.5], ["M9", 187.5, 87.5], ["M9", 187.5, 92.5],
+  ["M9", 187.5, 132.5], ["M9", 187.5, 137.5], ["M9", 187.5, 142.5],
+  ["M9", 187.5, 182.5], ["M9", 187.5, 187.5], ["M9", 187.5, 192.5],
+  ["M9", 187.5, 232.5], ["M9", 187.5, 237.5], ["M9", 187.5, 242.5],
+  ["M9", 187.5, 282.5], ["M9", 187.5, 287.5], ["M9", 187.5, 292.5],
+  ["M9", 187.5, 332.5], ["M9", 187.5, 337.5], ["M9", 187.5, 342.5],
+  ["M9", 237.5, 32.5], ["M9", 237.5, 37.5], ["M9", 237.5, 42.5],
+  ["M9", 237.5, 82.5], ["M9", 237.5, 87.5], ["M9", 237.5, 92.5],
+  ["M9", 237.5, 132.5], ["M9", 237.5, 137.5], ["M9", 237.5, 142.5],
+  ["M9", 237.5, 182.5], ["M9", 237.5, 187.5], ["M9", 237.5, 192.5],
+  ["M9", 237.5, 232.5], ["M9", 237.5, 237.5], ["M9", 237.5, 242.5],
+  ["M9", 237.5, 282.5], ["M9", 237.5, 287.5], ["M9", 237.5, 292.5],
+  ["M9", 237.5, 332.5], ["M9", 237.5, 337.5], ["M9", 237.5, 342.5],
+  ["M9", 287.5, 32.5], ["M9", 287.5, 37.5], ["M9", 287.5, 42.5],
+  ["M9", 287.5, 82.5], ["M9", 287.5, 87.5], ["M9", 287.5, 92.5],
+  ["M9", 287.5, 132.5], ["M9", 287.5, 137.5], ["M9", 287.5, 142.5],
+  ["M9", 287.5, 182.5], ["M9", 287.5, 187.5], ["M9", 287.5, 192.5],
+  ["M9", 287.5, 232.5], ["M9", 287.5, 237.5], ["M9", 287.5, 242.5],
+  ["M9", 287.5, 282.5], ["M9", 287.5, 287.5], ["M9", 287.5, 292.5],
+  ["M9", 287.5, 332.5], ["M9", 287.5, 337.5], ["M9", 287.5, 342.5],
+  ["M9", 337.5, 32.5], ["M9", 337.5, 37.5], ["M9", 337.5, 42.5],
+  ["M9", 337.5, 82.5], ["M9", 337.5, 87.5], ["M9", 337.5, 92.5],
+  ["M9", 337.5, 132.5], ["M9", 337.5, 137.5], ["M9", 337.5, 142.5],
+  ["M9", 337.5, 182.5], ["M9", 337.5, 187.5], ["M9", 337.5, 192.5],
+  ["M9", 337.5, 232.5], ["M9", 337.5, 237.5], ["M9", 337.5, 242.5],
+  ["M9", 337.5, 282.5], ["M9", 337.5, 287.5], ["M9", 337.5, 292.5],
+  ["M9", 337.5, 332.5], ["M9", 337.5, 337.5], ["M9", 337.5, 342.5],
 ]

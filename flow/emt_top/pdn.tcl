@@ -7,13 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The bumps of each rail sit on a 50 um grid, VDD at 12.5 um and VSS at 37.5 um from the origin in both axes,
-# so every copy in the array lands on the same bumps. The mesh straps run under them.
+# so every copy in the array lands on the same bumps. The mesh straps run centred under them: pdngen's offset is
+# the strap's centre, counted from the core's corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set mesh_width 1.6
-set mesh_x [expr {12.5 - $mesh_width / 2 - [$core xMin] / double($dbu)}]
-set mesh_y [expr {12.5 - $mesh_width / 2 - [$core yMin] / double($dbu)}]
+set mesh_x [expr {12.5 - [$core xMin] / double($dbu)}]
+set mesh_y [expr {12.5 - [$core yMin] / double($dbu)}]
 
 # Spine and mesh
 define_pdn_grid -name macro -voltage_domains CORE -pins M9
@@ -32,7 +33,7 @@ add_pdn_stripe -grid macro -layer M9 -width $mesh_width -spacing [expr {25 - $me
 
 # pdngen stacks no vias from M6 straight to M8 and leaves M6 unconnected (PDN-0179), so narrow M7 straps
 # under the M9 straps carry the mesh down. They take about 4% of the M7 tracks.
-add_pdn_stripe -grid macro -layer M7 -width 0.544 -spacing [expr {25 - 0.544}] -pitch 50 -offset [expr {$mesh_x + ($mesh_width - 0.544) / 2}] -starts_with POWER
+add_pdn_stripe -grid macro -layer M7 -width 0.544 -spacing [expr {25 - 0.544}] -pitch 50 -offset $mesh_x -starts_with POWER
 add_pdn_connect -grid macro -layers {M1 M2}
 add_pdn_connect -grid macro -layers {M2 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
