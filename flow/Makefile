@@ -76,11 +76,14 @@ final: | $(BUILD)
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile top-eco
 	$(call orfs,emt_top) finish
 
-# The top's global route runs its own step (flow/emt_top/global_route.tcl)
+# The top's global route runs its own step (flow/emt_top/global_route.tcl). Its repair keeps 20 ps of setup on
+# every endpoint: the nets that it buffers are routed again afterwards, and in run 030 that took its +0.2 ps to
+# -23.4 ps on 66 endpoints.
 top-global-route: $(top_results)/5_1_grt.odb
 
 $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb $(FLOW_DIR)/emt_top/global_route.tcl
-	$(call orfs,emt_top) run RUN_SCRIPT=$(FLOW_DIR)/emt_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(call orfs,emt_top) run RUN_SCRIPT=$(FLOW_DIR)/emt_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
+	  SETUP_SLACK_MARGIN=20 TNS_END_PERCENT=100
 
 # Timing ECO on the routed database, ahead of metal fill. It keeps its input as 5_route_pre_eco.odb, so that
 # the fill and final steps carry on from its 5_route.odb. An attempt whose router finds a pin without access

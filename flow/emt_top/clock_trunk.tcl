@@ -234,6 +234,49 @@ while {[llength $freed]} {
 set ::trunk_top_loads [list $::trunk_top_driver [lindex $::trunk_buffers end]]
 puts "Clock trunk: [llength $gates] unit gates hang from the centre node: [join [lmap gate $gates {$gate getName}] {, }]"
 
+# Builder's pass-through buffers
+# Below the unit gates the builder left buffers whose only load is another buffer a few microns away, the last
+# buffer of a cut delay chain ahead of a register tree's root among them (two such stages, about 45 ps, on the
+# force gate's own registers). Each goes, and its load takes its input net.
+proc trunk_pass_through {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]] || [lsearch -exact $::trunk_buffers $inst] >= 0 ||
+      $inst eq $::trunk_top_driver} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]]} {
+    return 0
+  }
+  set loads [trunk_loads $output]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set load [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$load getMaster] getName]]} {
+    return 0
+  }
+  lassign [$inst getLocation] x y
+  lassign [$load getLocation] load_x load_y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {abs($x - $load_x) + abs($y - $load_y) <= 10.0 * $dbu}]
+}
+
+set collapsed 0
+foreach inst [$block getInsts] {
+  if {![trunk_pass_through $inst]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set load [lindex [trunk_loads $output] 0]
+  $load disconnect
+  $load connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr collapsed
+}
+puts "Clock trunk: $collapsed pass-through buffers of the tree builder removed"
+
 # Wide rule on the trunk
 set rules [$block getNonDefaultRules]
 if {[llength $rules]} {

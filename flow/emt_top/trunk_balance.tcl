@@ -1,14 +1,18 @@
 # Delay line at the trunk's centre node, ahead of the top's tree or of the tile legs
 # A tile's registers take their clock a tile latency after the tile pin: the midpoint of the clock tree path in
-# the tile's slow view, about 290 ps. The top's registers must come as late on average. Whichever side is
-# early takes buffers at the centre node, where all of its registers share them, until the two means at the
-# slow corner lie within half a buffer of each other.
+# the tile's slow view. The top's registers should come a little later on average, since global routing and the
+# route stretch the top's long leaves more than the trunk. Whichever side is early takes buffers at the centre
+# node, where all of its registers share them. A buffer's delay there depends on what it drives (the first one
+# ahead of the legs drives 170 um of wire), so each step tries every cell of the list and keeps the one that
+# lands nearest the target.
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set balance_dbu [$block getDbUnitsPerMicron]
-set balance_cell BUFx4_ASAP7_75t_L
+set balance_cells {BUFx16f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L}
+set balance_target [expr {[info exists ::env(TRUNK_LAG_TARGET)] ? $::env(TRUNK_LAG_TARGET) : 10.0}]
+set balance_band 6.0
 
 # Tile latency from the view
 set view [open $::env(TILE_VIEWS)/emt_tile_slow.lib]
@@ -59,60 +63,63 @@ proc balance_loads {line} {
   return $::trunk_legs
 }
 
-proc balance_add {line count x y} {
+proc balance_add {line cell x y} {
   set loads [balance_loads $line]
-  for {set n 0} {$n < $count} {incr n} {
-    set net [[[lindex $loads 0] findITerm A] getNet]
-    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $::balance_cell \
-      -load_pins [lmap inst $loads {get_pins [$inst getName]/A}] -location [list $x $y] -buffer_name trunk_${line}_delay]
-    set buffer [sta::sta_to_db_inst $buffer]
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    lappend ::balance_line($line) $buffer
+  set net [[[lindex $loads 0] findITerm A] getNet]
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
+    -load_pins [lmap inst $loads {get_pins [$inst getName]/A}] -location [list $x $y] -buffer_name trunk_${line}_delay]
+  set buffer [sta::sta_to_db_inst $buffer]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  lappend ::balance_line($line) $buffer
+}
+
+proc balance_remove {line} {
+  set buffer [lindex $::balance_line($line) end]
+  set ::balance_line($line) [lrange $::balance_line($line) 0 end-1]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  foreach inst [balance_loads $line] {
+    [$inst findITerm A] connect $input
   }
 }
 
-proc balance_remove {line count} {
-  for {set n 0} {$n < $count} {incr n} {
-    set buffer [lindex $::balance_line($line) end]
-    set ::balance_line($line) [lrange $::balance_line($line) 0 end-1]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    foreach inst [balance_loads $line] {
-      [$inst findITerm A] connect $input
-    }
-  }
-}
-
-set ::balance_cell $balance_cell
 set ::balance_line(top) {}
 set ::balance_line(tiles) {}
-set step 20.0
 lassign [balance_means $tile_latency] top tile pins
-puts [format "Trunk balance: tile pins %.1f to %.1f ps, tiles' registers at %.1f ps (view latency %.1f), top's at %.1f ps" \
-  [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $tile $tile_latency $top]
+puts [format "Trunk balance: tile pins %.1f to %.1f ps, tiles' registers at %.1f ps (view latency %.1f), top's at %.1f ps, target %+.1f ps" \
+  [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $tile $tile_latency $top $balance_target]
 set box [[$block findInst clock_trunk_centre] getBBox]
 set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $balance_dbu}]
 set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $balance_dbu}]
-for {set round 1} {$round <= 6} {incr round} {
-  set gap [expr {$tile - $top}]
-  if {abs($gap) <= $step / 2} {
+
+# Top lag is the top's mean less the tiles'. A buffer ahead of the tiles raises it, one ahead of the top lowers it.
+for {set round 1} {$round <= 4} {incr round} {
+  set miss [expr {$top - $tile - $balance_target}]
+  if {abs($miss) <= $balance_band} {
     break
   }
-  set count [expr {max(1, int(round(abs($gap) / $step)))}]
-  set later [expr {$gap > 0 ? "top" : "tiles"}]
-  set earlier [expr {$gap > 0 ? "tiles" : "top"}]
-  set removed [expr {min($count, [llength $::balance_line($earlier)])}]
-  balance_remove $earlier $removed
-  balance_add $later [expr {$count - $removed}] $x $y
-  set previous [expr {$tile - $top}]
-  lassign [balance_means $tile_latency] top tile pins
-  if {[expr {$tile - $top}] != $previous} {
-    set step [expr {max(5.0, abs($previous - ($tile - $top)) / $count)}]
+  set line [expr {$miss > 0 ? "tiles" : "top"}]
+  set best {}
+  foreach cell $balance_cells {
+    balance_add $line $cell $x $y
+    lassign [balance_means $tile_latency] trial_top trial_tile trial_pins
+    balance_remove $line
+    set trial_miss [expr {$trial_top - $trial_tile - $balance_target}]
+    puts [format "Trunk balance: round %d, %s ahead of the %s would give top lag %+.1f ps" $round $cell $line \
+      [expr {$trial_top - $trial_tile}]]
+    if {![llength $best] || abs($trial_miss) < abs([lindex $best 1])} {
+      set best [list $cell $trial_miss]
+    }
   }
-  puts [format "Trunk balance: round %d, %d buffers ahead of the %s, %d taken off the %s, top's registers at %.1f ps, tiles' at %.1f ps" \
-    $round [expr {$count - $removed}] $later $removed $earlier $top $tile]
+  if {abs([lindex $best 1]) >= abs($miss)} {
+    break
+  }
+  balance_add $line [lindex $best 0] $x $y
+  lassign [balance_means $tile_latency] top tile pins
+  puts [format "Trunk balance: round %d, %s ahead of the %s, top's registers at %.1f ps, tiles' at %.1f ps" $round \
+    [lindex $best 0] $line $top $tile]
 }
 puts [format "Trunk balance: %d delay buffers ahead of the top, %d ahead of the tiles; tile pins %.1f to %.1f ps (%.1f apart), tiles' registers %.1f ps, top's %.1f ps" \
   [llength $::balance_line(top)] [llength $::balance_line(tiles)] [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \

@@ -13,7 +13,7 @@ set unit_block [ord::get_db_block]
 set unit_dbu [$unit_block getDbUnitsPerMicron]
 set unit_buffer BUFx4_ASAP7_75t_L
 set unit_tolerance 10.0
-set unit_step 20.0
+set unit_step 25.0
 
 proc unit_clock_output {inst} {
   set master [[$inst getMaster] getName]
@@ -104,6 +104,235 @@ proc unit_mean {registers} {
   }
   return [expr {$sum / [llength $registers]}]
 }
+
+# Nested gates fed from a small tree of their own
+# The builder hangs the nested gates of a unit on the unit gate's tree with its registers, and in the force unit
+# that tree spans the whole spine (queues from y = 28 to 229 um): on run 027's placement the queue entry gates took
+# their clock 80 to 150 ps after the force gate, 40 ps apart from queue to queue. A gate with eight or more nested
+# gates now feeds them itself: a root buffer beside the gate, a branch buffer for the groups north and for those
+# south of it, and a buffer at each group of entry gates (one module). Buffers of the old tree left without loads go.
+set unit_group_cell BUFx8_ASAP7_75t_SL
+set unit_branch_cell BUFx12_ASAP7_75t_SL
+
+proc unit_centre {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc unit_feed {net loads cell location name} {
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
+    -load_pins [lmap inst $loads {get_pins [$inst getName]/CLK}] -location $location -buffer_name $name]
+  set output [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+  $output setSigType CLOCK
+  return $output
+}
+
+proc unit_remove_unloaded {names} {
+  set removed 0
+  while {[llength $names]} {
+    set names [lassign $names name]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set loaded 1
+      }
+    }
+    if {$loaded || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend names [$input getName]
+    }
+  }
+  return $removed
+}
+
+# A group is the deepest module that holds at least four of the nested gates
+proc unit_groups {gates} {
+  set counts [dict create]
+  foreach gate $gates {
+    set parts [split [$gate getName] /]
+    for {set k 1} {$k < [llength $parts]} {incr k} {
+      dict incr counts [join [lrange $parts 0 $k-1] /]
+    }
+  }
+  set groups [dict create]
+  foreach gate $gates {
+    set parts [split [$gate getName] /]
+    set key [lindex $parts 0]
+    for {set k [expr {[llength $parts] - 1}]} {$k >= 1} {incr k -1} {
+      set prefix [join [lrange $parts 0 $k-1] /]
+      if {[dict get $counts $prefix] >= 4} {
+        set key $prefix
+        break
+      }
+    }
+    dict lappend groups $key $gate
+  }
+  return $groups
+}
+
+set fed 0
+set removed 0
+set unit_gates {}
+foreach inst [$unit_block getInsts] {
+  if {[unit_is_gate $inst]} {
+    lappend unit_gates $inst
+  }
+}
+foreach inst $unit_gates {
+  set nested [lindex [unit_sinks [unit_gate_output $inst]] 1]
+  if {[llength $nested] < 8} {
+    continue
+  }
+  set output [unit_gate_output $inst]
+  set old {}
+  foreach gate $nested {
+    set clock_pin [$gate findITerm CLK]
+    lappend old [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+    $clock_pin connect $output
+  }
+  # insert_buffer refuses to work on a netlist edited since the last estimate
+  estimate_parasitics -placement
+  set groups [unit_groups $nested]
+  lassign [unit_centre [list $inst]] gate_x gate_y
+  set root [unit_feed $output $nested $unit_branch_cell [list $gate_x $gate_y] nested_clock_root]
+  set sides [dict create]
+  dict for {group gates} $groups {
+    lassign [unit_centre $gates] x y
+    dict lappend sides [expr {$y >= $gate_y ? "north" : "south"}] [list $gates $x $y]
+  }
+  dict for {side entries} $sides {
+    set loads [concat {*}[lmap entry $entries {lindex $entry 0}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
+    set branch [unit_feed $root $loads $unit_branch_cell [list $x $y] nested_clock_branch]
+    foreach entry $entries {
+      lassign $entry gates x y
+      unit_feed $branch $gates $unit_group_cell [list $x $y] nested_clock_group
+    }
+  }
+  incr removed [unit_remove_unloaded [lsort -unique $old]]
+  incr fed
+  puts [format "Unit clocks: %s feeds its %d nested gates in %d groups through its own tree" \
+    [$inst getName] [llength $nested] [dict size $groups]]
+}
+puts "Unit clocks: $fed gates feed their nested gates, $removed buffers of the old trees removed"
+
+# Entry trees in two levels
+# Below a small gate (a queue or link entry, under 128 registers) the builder puts a buffer beside the gate and
+# two more levels of buffers, about 60 ps from the gate to the leaf buffers. The leaf buffers now hang from the
+# first buffer, which becomes a BUFx12, and the middle level goes.
+set unit_entry_cell BUFx12_ASAP7_75t_SL
+
+proc unit_is_dummy {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"}]
+}
+
+# Buffers below a net: the leaves (driving a register) and the rest
+proc unit_tree_buffers {net} {
+  set leaves {}
+  set middle {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [unit_clock_output $inst]
+    if {$output eq "NULL" || [unit_is_gate $inst]} {
+      continue
+    }
+    set direct 0
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal] && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+        set direct 1
+      }
+    }
+    lassign [unit_tree_buffers $output] below_leaves below_middle
+    if {$direct} {
+      lappend leaves $inst
+    } else {
+      lappend middle $inst
+    }
+    lappend leaves {*}$below_leaves
+    lappend middle {*}$below_middle
+  }
+  return [list $leaves $middle]
+}
+
+set flattened 0
+set removed 0
+foreach gate $unit_gates {
+  set output [unit_gate_output $gate]
+  lassign [unit_sinks $output] registers nested
+  if {[llength $nested] || [llength $registers] >= 128} {
+    continue
+  }
+  set first {}
+  set direct 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[unit_clock_output $inst] ne "NULL"} {
+      lappend first $inst
+    } elseif {![unit_is_dummy $inst]} {
+      incr direct
+    }
+  }
+  if {[llength $first] != 1 || $direct} {
+    continue
+  }
+  set root [lindex $first 0]
+  set root_net [unit_clock_output $root]
+  lassign [unit_tree_buffers $root_net] leaves middle
+  if {![llength $middle]} {
+    continue
+  }
+  set old {}
+  foreach leaf $leaves {
+    set pin [$leaf findITerm A]
+    if {[$pin getNet] ne $root_net} {
+      lappend old [[$pin getNet] getName]
+      $pin disconnect
+      $pin connect $root_net
+    }
+  }
+  # Builder's dummy loads on the middle level go with it
+  foreach inst $middle {
+    foreach iterm [[unit_clock_output $inst] getITerms] {
+      if {[$iterm isInputSignal] && [unit_is_dummy [$iterm getInst]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+  }
+  incr removed [unit_remove_unloaded [lsort -unique $old]]
+  if {[[$root getMaster] getName] ne $unit_entry_cell} {
+    $root swapMaster [[ord::get_db] findMaster $unit_entry_cell]
+  }
+  incr flattened
+}
+puts "Unit clocks: $flattened entry trees in two levels, $removed middle buffers removed"
 
 # Gates in the order of their depth below the root
 set root_net [$unit_block findNet clk]
@@ -211,16 +440,22 @@ lassign [lindex $gate_means 0] latest latest_gate
 foreach entry [lrange $gate_means 0 4] {
   puts [format "Unit clocks: late gate %s (%d registers) at %.1f ps" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
 }
+set free_step $unit_step
 foreach round {1 2} {
   set gap [expr {$latest - $reference}]
   if {$gap <= $unit_tolerance} {
     break
   }
-  # The first round stops short, since a chain's real delay per buffer is only known after it
-  set count [expr {max(1, int(floor(($round == 1 ? 0.8 : 1.0) * $gap / $unit_step)))}]
+  # The first round stops short, and the second counts with the delay per buffer that the first showed
+  set count [expr {$round == 1 ? max(1, int(floor(0.8 * $gap / $free_step))) : int(round($gap / $free_step))}]
+  if {$count == 0} {
+    break
+  }
   incr inserted [unit_delay_roots $free_roots $count $unit_buffer free_clock_delay]
   unit_estimate
+  set previous $reference
   set reference [unit_mean $free_registers]
+  set free_step [expr {max(5.0, ($reference - $previous) / $count)}]
   puts [format "Unit clocks: round %d, %d buffers at each of %d free roots; free registers now at %.1f ps, latest gate %s at %.1f ps" \
     $round $count [llength $free_roots] $reference $latest_gate $latest]
 }
@@ -245,7 +480,9 @@ foreach level [concat $levels $levels] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    # A gate on a nested gates' tree stays, since the level above carries a whole group of gates
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+        [string match *nested_clock_* [$driver getName]]} {
       continue
     }
     set feed [[$driver findITerm A] getNet]
@@ -279,7 +516,10 @@ foreach level $levels {
       if {$gap <= $unit_tolerance} {
         continue
       }
-      set count [expr {max(1, int(floor($gap / $unit_step)))}]
+      set count [expr {$round == 1 ? max(1, int(floor($gap / $unit_step))) : int(round($gap / $unit_step))}]
+      if {$count == 0} {
+        continue
+      }
       set box [$gate getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit_dbu}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit_dbu}]
