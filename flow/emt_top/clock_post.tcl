@@ -1,9 +1,9 @@
 # After the tree at the top
 source $::env(FLOW_DIR)/emt_top/clock_trunk.tcl
+source $::env(FLOW_DIR)/emt_top/gate_outputs.tcl
 source $::env(FLOW_DIR)/emt_top/branch_registers.tcl
 source $::env(FLOW_DIR)/emt_top/memory_clocks.tcl
 source $::env(FLOW_DIR)/emt_top/unit_clocks.tcl
-source $::env(FLOW_DIR)/emt_top/gate_outputs.tcl
 source $::env(FLOW_DIR)/emt_top/port_clocks.tcl
 source $::env(FLOW_DIR)/emt_top/trunk_balance.tcl
 source $::env(FLOW_DIR)/scripts/post_clock_tree.tcl

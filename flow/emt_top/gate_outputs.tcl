@@ -1,8 +1,8 @@
 # Clock gate outputs
 # An ICGx1 that drives a far branch of its tree is slow and its clock slew breaks the limit: in run 030 the send
 # gate stood near the centre node and drove its nested gates' root 81 um south, 199 ps of slew and 83 ps of delay.
-# Such a gate gets a BUFx16f beside it that drives the whole net, after the gates' balancing, which it shifts
-# by the same few picoseconds on every branch of the gate.
+# Such a gate gets a BUFx16f beside it that drives the whole net. This comes before the gates' balancing: put
+# after it, the buffer took the send engine's registers 60 ps ahead of the rest of the top.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_output_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
