@@ -247,9 +247,14 @@ its best figure and what limits it, here and in the sign-off pending list.
      - open: setup -42.6 ps at SS on 326 endpoints in run 027 (sign-off,
        run 028), worst now from the w link's input register
        u_link_w/flit_data[14], an SDFHx1 driving 18.4 fF; the e
-       receiver's read pointer is off the worst list. The ECO stage
-       repairs it on the extraction (+10.1 ps in its own timing, run
-       028), but its route has not run to its end
+       receiver's read pointer is off the worst list. Run 030 found the
+       cause: the placement's design repair buffered the w link input
+       registers' outputs before the link register placement moved
+       them to the spine's edge, and left the buffers up to 80 um
+       behind (-148.3 ps at global route in its first attempt). The step
+       before legalization now takes such buffers out (58), and run
+       030's top reads +8.2 ps of setup at SS at global route (flow
+       estimate, not yet routed)
    * - CL-02
      - 9,566 hold buffers after the top's tree and 2,725 more at global
        route in run 026, three quarters of them on scan inputs only for the
@@ -262,7 +267,11 @@ its best figure and what limits it, here and in the sign-off pending list.
        buffers after the tree (run 026: 9,566, then 2,725 more at
        global route); hold at sign-off -24.1 ps at FF on 15 endpoints,
        worst the scan input of u_link_w/u_receiver/owed[3], which the
-       ECO stage repairs; its route has not run to its end
+       ECO stage repairs; its route has not run to its end. With the
+       trunk and the unit gates parted at its centre node, run 030's
+       top takes 1,837 functional and 476 scan-input hold buffers
+       after the tree and 2,173 in all after global route (flow
+       estimate), and the rebuilt tile 5,261 in all (6,273)
    * - CL-03
      - Clock at SS in run 026: flat insertion 616.8 ps (600), flat skew
        119.7 ps (100), tile tree 311.1 ps (300), top registers 47.0 ps
@@ -278,8 +287,14 @@ its best figure and what limits it, here and in the sign-off pending list.
        94.9 ps after the tiles (clock hierarchy check, run 028);
        an own trunk and H to the tile pins with the unit gates on the
        trunk reached 579.9 ps insertion, 102.3 ps skew and 0.8 ps pin
-       spread at CTS in a study on run 027's placement (run 029), not
-       yet built
+       spread at CTS in a study on run 027's placement (run 029). Run
+       030 builds it with the force and dispatch gates' nested gates on
+       small trees of their own, and the rebuilt tile (tree 227.8 ps,
+       skew 27.5 ps at SS at its sign-off): at global route the flow
+       estimates 498.1 ps insertion, 85.3 ps flat skew, tile pins at
+       222.2 ps and 5.6 ps apart and the top 11.4 ps after the tiles,
+       every item within budget;
+       not yet routed or checked
    * - CL-04
      - 113 pins over the slew limit at SS (worst 0.479 ns) and 134 register
        clock pins of one force queue over 60 ps at TT in run 026.

@@ -356,9 +356,10 @@ M5        in the spine                                                      0.12
 M1, M2    rails along the cell rows                                         0.018        0.54
 ========  ================================================================  ===========  ======================
 
-In run 027 the VDD straps on M9 are centred at x = 11.7 + 50i um and the
-VSS straps at 36.7 + 50i um, 0.8 um west of the bump centres, which still
-puts each strap under its bumps. The tile has its own M1 and M2 rails and
+The VDD straps on M9 are centred at x = 12.5 + 50i um and the VSS straps at
+37.5 + 50i um, under the bump centres, from run 030's floorplan on. In run
+027 they stood 0.8 um west of the bump centres, which still put each strap
+under its bumps. The tile has its own M1 and M2 rails and
 M5 straps, which are its supply pins.
 
 Static IR drop is limited to 2.5% per rail, shared as 2.0% at the top and

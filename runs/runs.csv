@@ -37,3 +37,7 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 027,2026-12-24,emt_top,6_final,-42.6,-3357,,,0,,,09c6c1d
 028,2026-12-24,emt_top,signoff_without_drc,-42.6,-3357,-24.1,,,13194,,09c6c1d
 029,2026-12-25,emt_top,signoff_drc_lvs_on_027,,,,,0,,,09c6c1d
+030,2026-12-25,emt_tile,signoff,10.4,0,5.8,0,0,5771,40464,7db1cb0
+030,2026-12-25,emt_top,5_1_grt_030a,-148.3,-20922,2.5,0,,,85920,dc4a6f7
+030,2026-12-25,emt_top,5_1_grt_030b,-23.4,-776,2.8,0,,,85243,575d4f2
+030,2026-12-25,emt_top,5_1_grt_030d,8.2,0,4.8,0,,,85126,96debf7

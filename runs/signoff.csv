@@ -1,17 +1,17 @@
 name,figure,value
 emt_tile,bench_tile_cycles_per_edge,9
-emt_tile,cell_area_um2,5852.11
+emt_tile,cell_area_um2,5770.75
 emt_tile,core_area_um2,9825.99
 emt_tile,die_area_um2,10046.9
 emt_tile,excepted_endpoints,0
 emt_tile,exceptions,1
-emt_tile,hold_slack_ns,0.006183
+emt_tile,hold_slack_ns,0.005788
 emt_tile,period_ns,0.937
-emt_tile,power_mw,12.62
-emt_tile,setup_slack_ns,0.009018
+emt_tile,power_mw,11.0316
+emt_tile,setup_slack_ns,0.010444
 emt_tile,synth_cells,36282
 emt_tile,timed_endpoints,28933
-emt_tile,wire_length_um,144733
+emt_tile,wire_length_um,150935
 emt_top,bench_edges_per_kcycle,871
 emt_top,bench_idle_end_ns,34843
 emt_top,bench_idle_start_ns,31091

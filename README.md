@@ -9,25 +9,27 @@ cells.
 
 ![Routed macro, run 027 at 350 x 350 um: eight tiles (blue), SRAMs (orange) and the top's cells (green) in the spine](runs/027-emt_top-routed.png)
 
-The layout is run 027, the first at the outline locked at RTL freeze (tile 125.712 x 79.92 um, macro 350 x 350
-um), built from the files of commits 06e6f35 (tile) and 09c6c1d (top). The tile is signed off there: `signoff run
-signoff/emt_tile.toml` gives SIGNOFF PASS. The routed top has had every check of the sign-off command run on it
-except the RTL's function checks, which CI runs on every commit: run 028 the timing, layout and power checks
-(slack, electrical and clocks open), run 029 DRC, LVS, equivalence, the RTL match and the gate-level bench
-(all pass). The ECO stage that repairs the top's timing on the routed wires stopped in its detailed route in
-each attempt, so the top is not signed off. Sign-off is the machine's `signoff` command, which this project
-needs; only its SIGNOFF PASS counts as signed off. Records: runs/029-top-drc-lvs-and-eco-route-on-run-027.rst,
-runs/028-top-signoff-and-eco-on-run-027.rst and runs/027-locked-outline-first-layout.rst; the figures below
-come from those runs, with the checks of commit 0d2d8c3 (run 028) and this README's commit (run 029).
-Integration notes for the chip are in `doc/integration.rst`.
+The tile's layout is run 030, built from the files of commit 7db1cb0 at the outline locked at RTL freeze
+(125.712 x 79.92 um), and it is signed off: `signoff run signoff/emt_tile.toml` gives SIGNOFF PASS. The routed
+top is still run 027's (350 x 350 um, commit 09c6c1d, on run 027's tile). It has had every check of the sign-off
+command run on it except the RTL's function checks, which CI runs on every commit: run 028 the timing, layout
+and power checks (slack, electrical and clocks open), run 029 DRC, LVS, equivalence, the RTL match and the
+gate-level bench (all pass). Its ECO stage stopped in its detailed route in each attempt, so the top is not
+signed off. Run 030 rebuilt the top on the new tile with an own clock trunk as far as global routing, where
+every clock budget item is met in the flow's estimate; its detailed route, ECO and sign-off come next. Sign-off
+is the machine's `signoff` command, which this project needs; only its SIGNOFF PASS counts as signed off.
+Records: runs/030-new-tile-tree-and-top-trunk.rst, runs/029-top-drc-lvs-and-eco-route-on-run-027.rst,
+runs/028-top-signoff-and-eco-on-run-027.rst and runs/027-locked-outline-first-layout.rst; the top's figures
+below come from runs 028 and 029 (checks of commit 0d2d8c3 and of commit 70622b8), the tile's from run 030
+(this README's commit). Integration notes for the chip are in `doc/integration.rst`.
 
-![Routed tile, run 027: standard cells of one tile](runs/027-emt_tile-routed.png)
+![Routed tile, run 030: standard cells of one tile, spread over the whole core](runs/030-emt_tile-routed.png)
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | PASS at the locked outline (setup +9.0 ps, hold +6.2 ps, drc, lvs, ir, gatesim, equiv, die-area goal) | run 027 (06e6f35) |
+| tile sign-off | SIGNOFF PASS | PASS at the locked outline (setup +10.4 ps at SS, hold +5.8 ps at FF, drc, lvs, ir, gatesim, equiv, die-area goal); clock latency 227.8 ps and skew 27.5 ps at SS | run 030 (7db1cb0) |
 | top sign-off | SIGNOFF PASS | not signed off: slack, electrical and clocks open (run 028); drc (the command's sample of 245 of 1,225 windows) and lvs find nothing, equivalence, RTL match and gate-level bench pass (run 029) | runs 028 and 029 on run 027 (09c6c1d) |
 | clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | setup -42.6 ps at SS on 326 endpoints (TNS -3.36 ns), worst from the w link's input register u_link_w/flit_data[14]; hold -5.7 ps at SS, -24.1 ps at FF on up to 15 endpoints (a scan input in the w link) | run 028 sign-off of run 027 |
 | link ports | flops with no logic to the pin, 375 ps inside the copy | outputs straight from the register's QN; link registers 4.8 to 10.2 um from their pins (floorplan check PASS); port budgets pass at sign-off, flat hold at the e link inputs -19.5 ps at FF | run 028 on run 027 |
@@ -38,9 +40,9 @@ Integration notes for the chip are in `doc/integration.rst`.
 | tile cells (locked ceiling) | 54,000, synthesis at most 1.5 x | 36,282 at synthesis (sign-off) | run 027 |
 | top cells (locked ceiling) | 73,000 at synthesis, corrected at RTL freeze from the first estimate of 17,000 | 72,579 counted by sign-off | run 026 |
 | outline | square, whole number of 50 um bump pitches; locked die-area goals 122,500 um2 and 10,066 um2 | built: 350 x 350 um (122,500 um2), tiles 125.712 x 79.92 um (10,047 um2), spine 96.4 um | run 027 |
-| utilization | 60% per tile, 52% at the top | tile 59.9%, top 47.3% of its spine (utilization check); 52% would need a 34,500 um2 spine, and 350 um, the nearest whole pitch, leaves 33,300 um2 | run 028 on run 027 |
+| utilization | 60% per tile, 52% at the top | tile 59.1% (sign-off, run 030); top 47.3% of its spine (utilization check, run 028 on run 027); 52% would need a 34,500 um2 spine, and 350 um, the nearest whole pitch, leaves 33,300 um2 | runs 030 and 028 |
 | channels between tiles | at most 10 um | 2.016 um, 9.984 um at mid-height | run 028 on run 027, floorplan check |
-| clock insertion and skew | 600 ps and 100 ps flat (tile share 300 ps) | at SS: insertion 774.8 ps, skew 246.1 ps, tile pins 89.1 ps apart, top 94.9 ps after the tiles; all seven items missed at SS, three at FF | run 028 on run 027, clock hierarchy check |
+| clock insertion and skew | 600 ps and 100 ps flat (tile share 300 ps) | run 027 routed, at SS: insertion 774.8 ps, skew 246.1 ps, tile pins 89.1 ps apart, top 94.9 ps after the tiles; all seven items missed at SS, three at FF. Run 030 at global route (flow estimate, not a check): insertion 498.1 ps, flat skew 85.3 ps, tile pins at 222.2 ps and 5.6 ps apart, top 11.4 ps after the tiles, all within budget | run 028 on run 027, clock hierarchy check; run 030 |
 | flat timing | met across the hierarchy | func setup -43.3 ps at SS, hold -8.1 ps at SS and -24.1 ps at FF; shift hold -31.5 ps at FF (scan_en into the region tables) | run 028 on run 027, flat timing check |
 | IR drop | 2% per supply at the top, fed at the bumps | 1.96% VDD, 1.81% VSS at 49 bumps a rail (sign-off ir) | run 028 on run 027 |
 | Liberty port arcs | within 10 ps of the routed netlist | tile views: 488 of 488 arcs at SS, TT and FF, worst 4.4 ps; macro models (make handoff): 1,748 arcs at each of SS, TT and FF, largest difference 0.0 ps | runs 028 and 029 on run 027 |
@@ -64,7 +66,9 @@ Closed:
   link output and dispatch fixes since. Reference model and two Murphi models (`make model`). Both benches pass with
   coverage and mutants in CI, the region tables' proof (`make proofs`) and the 2 x 2 array bench (`make
   array-bench`) run in CI.
-- Both levels built at the locked outline (run 027). The tile is signed off (SIGNOFF PASS, 59.9%, die-area goal).
+- Both levels built at the locked outline (run 027). The tile rebuilt in run 030 with its cells spread over the
+  whole core and a three-level tree is signed off (SIGNOFF PASS, 59.1%, die-area goal), and its views, scan shift
+  and four-state pass on it.
 - On run 027's routed top: link registers at their pins on all four edges (floorplan check), link outputs straight
   from a register, utilization, SLVT share (0.6%), pin matching, scan ports, scan shift through all 18 chains,
   four-state with all 18 control outputs known, view arcs (488 within 4.4 ps), idle power (6.32%), and at sign-off placement, grid,
@@ -84,19 +88,20 @@ Open (the sign-off and layout check items also in `signoff/pending`):
   third pass on a different unchanged pin in each of two attempts (run 029), so the stage now routes the top again
   in full after the repair (about two and a half hours); that has not run on the top yet.
 - Clock hierarchy: run 027 misses all seven budget items at SS (insertion 774.8 ps, skew 246.1 ps), after three
-  attempts. A study on run 027's placement (run 029) with an own trunk and H to the tile pins, the unit gates on
-  the trunk and the builder's delay chains cut reached 579.9 ps insertion, 102.3 ps skew and 0.8 ps between the
-  tile pins at CTS, and a tile study with an even density and a three-level tree routed at 239.2 ps insertion and 27.0 ps
-  skew at SS (budgets 300 and 40). Neither is built yet.
-- Flat timing: func setup -43.3 ps at SS, hold -24.1 ps at FF, shift hold -31.5 ps at FF at scan_en.
-- The M9 straps stand 0.8 um left of the bump centres (pdn.tcl subtracts half a strap width from pdngen's
-  centre offset); still under the bumps, and the IR figure is fed on them.
+  attempts. Run 030's top, with an own trunk and H to the tile pins, the unit gates fed from the trunk's centre
+  node and the builder's delay chains cut, meets every item in the flow's estimate at global route (insertion 498.1 ps, skew 85.3 ps, tile pins 222.2 ps and 5.6 ps apart, lag 11.4 ps),
+  but it is not yet routed or checked.
+- Run 030's top is placed, its tree built and globally routed (setup +8.2 ps at SS, hold +4.8 ps at FF, no
+  overflow, in the flow's estimate), with the w link paths that ran back to stranded placement buffers fixed
+  (-148.3 ps in the first attempt, and the cause of run 027's worst path). Its detailed route, ECO stage and
+  sign-off have not run.
+- Flat timing on run 027 (run 028): func setup -43.3 ps at SS, hold -24.1 ps at FF, shift hold -31.5 ps at FF at
+  scan_en.
+- The M9 straps of run 027 stand 0.8 um left of the bump centres (pdn.tcl subtracted half a strap width from
+  pdngen's centre offset); since commit c38db9b they are centred (run 030's floorplan), and the IR figure is fed
+  on the bump centres, but no routed top has them yet.
 - The macro models' earliest clock-to-output arcs of the scan outputs are up to 31.2 ps later than the routed
   netlist's at SS (scan_out[10]), which the arc check notes and does not judge. Release 1.0 has not been made.
-- The tile packs its cells toward its pin edge, with a sixth of its core empty (run 027's picture): its density
-  target of 0.68 lies above the placer's need of 0.57 (run 029's study).
-- Run 027's tile was built before commit 06e6f35 added the second hold pass at 5 ps on scan inputs (its log shows
-  one pass at 15 ps), so a clean build from the committed files gives a different tile from the signed-off one.
 - A tile runs at 10 to 13 cycles per edge on groups of one to four edges, because a home sum in flight holds a
   credit.
 - Mutants that survive the default draw (the bars are met): among them a unit gate's linger term inverted and a
