@@ -119,7 +119,9 @@ overflow. Every clock item is within its budget: insertion 498.1 ps, flat skew 8
 and 5.6 ps apart, the top 11.4 ps after the tiles (FF: 342.9 ps, 83.0 ps, 4.4 ps, -1.1 ps). The port registers
 stay within 13.2 ps of the mean clock (limit 46.85). Hold buffers: 2,173 on the top at global route, against
 5,708 after run 027's tree and 500 more at its global route. The picture of the placed and globally routed top
-is runs/030-emt_top-global-route.png.
+is runs/030-emt_top-global-route.png. The floorplan check (make -f flow/Makefile check-top
+CHECK_ODB=5_1_grt.odb) passes on it: utilization 50.1% of the spine (limit 52%), link registers at most 4.9, 10.0,
+4.8 and 10.4 um from their n, e, s and w pins, 272 link pins opposite their partners, two chains of 8,720 flops.
 
 Not run on this layout
 ----------------------
