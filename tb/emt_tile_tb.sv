@@ -11,6 +11,16 @@ module emt_tile_tb;
   localparam longint CUTOFF_ALL = 64'hf_ffff_ffff;
   localparam int LIMIT = 32767;
 
+  // Latency from a word on the pins to its result when the word finds the tile idle, one cycle more for a
+  // home sum. Issued words reach the pins three cycles after the feeder's issue register.
+  localparam int PASSES = (FRAME - 1) / 2;
+  localparam int IDLE_REACTION = 2 * FRAME + 2 * PASSES + 22;
+  localparam int IDLE_HOME_SUM = IDLE_REACTION + 1;
+  localparam int ISSUE_TO_PINS = 3;
+
+  // cycles without words, results or credits after which the root clock gate must have closed
+  localparam int QUIET_CYCLES = 20;
+
   // rounding classes for the coverage counts
   localparam int ROUND_DISP = 0;
   localparam int ROUND_R2 = 1;
@@ -133,6 +143,18 @@ module emt_tile_tb;
   int reactions_seen;
   int reaction_cycle[$];
   logic reset_previous;
+
+  // idle latency and root gate checks
+  int last_result;
+  int last_queued;
+  int last_reset;
+  int idle_due;
+  int idle_latency;
+  int idle_checks;
+  int quiet_cycles;
+  logic reset_check;
+  logic [73:0] reset_outputs;
+  int reset_checks;
 
   // network written by send_plan
   byte plan_w1[8][8];
@@ -354,8 +376,27 @@ module emt_tile_tb;
       end
     end
     for (int k = 0; k < model_count; k++)
-      model_word(modelled[k]);
+      model_timed(modelled[k], k == 0 && rst_n && inject_valid);
   end
+
+  // A word that finds the tile idle, with every credit back and the FIFO and the array empty for some
+  // frames, must give its result after a fixed latency. Words that reach the FIFO (accepted records and
+  // switches) start the wait again.
+  function automatic void model_timed(word_t word, bit injected);
+    int count_before;
+    bit idle;
+    idle = !injected && expected.size() == 0 && outstanding == 0 && credit_due.size() == 0 &&
+           cycle - last_result >= 2 * FRAME && cycle - last_credit >= FRAME && cycle - last_queued >= 3 * FRAME &&
+           cycle - last_reset >= 3 * FRAME;
+    count_before = expected.size();
+    model_word(word);
+    if (int'(word.kind) == KIND_SWITCH || expected.size() > count_before)
+      last_queued = cycle;
+    if (idle && expected.size() > count_before) begin
+      idle_latency = (int'(word.kind) == KIND_SWITCH) ? IDLE_HOME_SUM : IDLE_REACTION;
+      idle_due = cycle + ISSUE_TO_PINS + idle_latency;
+    end
+  endfunction
 
   // Words and credits that arrive during reset must be ignored. Noise is driven only while rst_n is low,
   // and a chosen word and credit can be offered in the last cycle of reset.
@@ -401,6 +442,14 @@ module emt_tile_tb;
       fail($sformatf("%s sent with %0d results already holding all credits", result_text(got), outstanding));
     outstanding++;
     results_seen++;
+    last_result = cycle;
+    if (idle_due >= 0) begin
+      if (cycle != idle_due)
+        fail($sformatf("%s of a word that found the tile idle came %0d cycles after the word, not %0d",
+                       result_text(got), cycle - idle_due + idle_latency, idle_latency));
+      idle_checks++;
+      idle_due = -1;
+    end
     credit_due.push_back(cycle + sink_rng.range(credit_delay_min, credit_delay_max));
     if (!got.home) begin
       reactions_seen++;
@@ -423,6 +472,8 @@ module emt_tile_tb;
       credit_pulse <= 0;
       credit_due.delete();
       outstanding = 0;
+      last_reset = cycle;
+      idle_due = -1;
     end else begin
       if (res_valid === 1'b1 && reset_previous)
         take_result();
@@ -438,6 +489,25 @@ module emt_tile_tb;
         void'(credit_due.pop_front());
         last_credit = cycle;
       end
+    end
+  end
+
+  // Reset of an idle tile. The root clock gate is closed while the tile is idle and takes the reset through
+  // a register on the free clock, so the result register behind it keeps its outputs on the first edge of
+  // reset and is cleared from the second.
+  always @(posedge clk) begin
+    if (rst_n && !bc_valid && !issue_valid && !centre_valid && !row_valid && feed_queue.size() == 0 &&
+        expected.size() == 0 && outstanding == 0 && credit_due.size() == 0 && !credit_pulse && res_valid === 1'b0)
+      quiet_cycles <= quiet_cycles + 1;
+    else
+      quiet_cycles <= 0;
+    reset_check <= !rst_n && reset_previous && quiet_cycles >= QUIET_CYCLES;
+    reset_outputs <= {res_home, res_index, res_force};
+    if (reset_check) begin
+      reset_checks++;
+      if ({res_home, res_index, res_force} !== reset_outputs)
+        fail($sformatf("result outputs of an idle tile changed on the first edge of reset, from %h to %h",
+                       reset_outputs, {res_home, res_index, res_force}));
     end
   end
 
@@ -1284,6 +1354,23 @@ module emt_tile_tb;
       fail($sformatf("%0d results leave with credits withheld after the late returns, %0d before", probe,
                      baseline));
 
+    // Single edges and lone switches that find the tile idle, arriving in every cycle of a frame. Each
+    // must take the idle latency, which the result sink checks.
+    credit_delay_min = 2;
+    credit_delay_max = 4;
+    home = random_record(10000);
+    send_load(rng.range(0, 255), home, 1);
+    send_switch();
+    wait_idle(1);
+    for (int gap = 0; gap < FRAME; gap++) begin
+      tick(gap);
+      send_record(rng.range(0, 767), positive_record(home, UNIT), 0);
+      wait_idle(1);
+      send_load(rng.range(0, 255), home, 1);
+      send_switch();
+      wait_idle(1);
+    end
+
     // full-rate burst
     credit_delay_min = 2;
     credit_delay_max = 3;
@@ -1609,6 +1696,15 @@ module emt_tile_tb;
     results_seen = 0;
     reactions_seen = 0;
     reset_previous = 1;
+    last_result = -1000000;
+    last_queued = -1000000;
+    last_reset = -1000000;
+    idle_due = -1;
+    idle_latency = 0;
+    idle_checks = 0;
+    quiet_cycles = 0;
+    reset_check = 0;
+    reset_checks = 0;
     for (int step = 0; step < 7; step++) begin
       tie_count[step] = 0;
       high_count[step] = 0;
@@ -1644,6 +1740,8 @@ module emt_tile_tb;
       fail("the run accepted no pair");
     $display("model: %0d edges (%0d with a nonzero force), %0d home sums, hold high for %0d cycles", model_edges,
              model_nonzero, model_home_sums, hold_cycles);
+    $display("idle checks: %0d results after the idle latency, %0d resets of an idle tile", idle_checks,
+             reset_checks);
     finish_run();
   end
 

@@ -104,9 +104,17 @@ Open (the sign-off and layout check items also in `signoff/pending`):
   netlist's at SS (scan_out[10]), which the arc check notes and does not judge. Release 1.0 has not been made.
 - A tile runs at 10 to 13 cycles per edge on groups of one to four edges, because a home sum in flight holds a
   credit.
-- Mutants that survive the default draw (the bars are met): among them a unit gate's linger term inverted and a
-  tile's root gate held open. The idle power check catches held-open tile root gates (58%) but not the top's unit
-  gates held open alone (about 5.4% against 15%).
+- Mutants that survive the default draw (the bars are met). The tile bench now catches three of the tile's five
+  survivors (its root gate held open, its credit term inverted, its in-flight flag stuck) by the idle latency of
+  the interface's latency table and by an idle tile's result outputs on the first edge of reset. Two stay: a
+  carry-save majority bit that matters only for a negative operand in row 1 of the array and a squares digit
+  that matters only for dy at or below -32,769, neither of which the tile's inputs can give. At the top four
+  survive, none of them seen at the ports in a trace of every output in every cycle: bank 27's gated clock
+  inverted (its bias register loads half a cycle early with the same data), the send gate's linger term
+  inverted (idle clock power only; the idle power check catches held-open tile root gates, 58%, but not the
+  top's unit gates held open alone, about 5.4% against 15%), the position arbiter's feeder term (no store is
+  queued while the feeder walks) and one bit of the force unit's tile arbiter mask (868 against 871 edges per
+  kcycle on the dense workload, which only the rate figure shows).
 - The array bench's link agent history offset and its count of discarded relayed flits are weaker than the rest
   of the bench.
 
