@@ -20,10 +20,15 @@ package emt_array_pkg;
   localparam int SOURCES_HOME = 5'b00001;
   localparam int SOURCES_HOME_EAST_WEST = 5'b10101;
 
-  // faults of the bad-input runs, on the wires from nw to sw
+  // faults of the bad-input runs, on the wires from nw to sw, or between ne and se after the ready of se falls
   localparam int FAULT_NONE = 0;
   localparam int FAULT_SWAP_DATA = 1;
   localparam int FAULT_STUCK_CREDIT = 2;
+  localparam int FAULT_DROP_AFTER_CUT = 3;
+  localparam int FAULT_HEAD_AFTER_CUT = 4;
+  localparam int FAULT_DELAY_AFTER_CUT = 5;
+  localparam int FAULT_EARLY_READY = 6;
+  localparam int FAULT_STOP_AFTER_CUT = 7;
 
   // reset pin of each copy
   bit [COPIES-1:0] array_reset_n = 4'b0000;
@@ -88,6 +93,7 @@ package emt_array_pkg;
     int grant_pulses;
     int first_flit;
     int grants;
+    int live_end;
 
     // reset windows of both copies
     int sender_low_count;
@@ -115,10 +121,30 @@ package emt_array_pkg;
     int relay_checks;
     int relay_worst;
 
+    // The sender's packet on the wire, with every flit whether the receiver takes it or not. A packet that the
+    // receiver's ready fall cuts must still be sent whole, and every flit of it after the cut is discarded.
+    emt_packet wire_packet;
+    int wire_remaining;
+    bit wire_cut;
+    bit wire_relayed;
+    emt_packet wire_source;
+    int wire_owed;
+    int wire_discarded;
+    emt_packet stale_local[$];
+    emt_packet stale_relay[$];
+    int cuts_relayed;
+    int cuts_local;
+    int cuts_abandoned;
+    int owed_relayed;
+    int owed_local;
+    int discarded_relayed;
+    int discarded_local;
+
     // history of the output for the relay bound, by pin cycle, each sample recording the cycle before it
     int history_base;
     int history_owner[$];
     bit history_valid[$];
+    bit history_wire[$];
     bit history_credit[$];
 
     function new(string channel_name);
@@ -141,6 +167,7 @@ package emt_array_pkg;
       grant_pulses = 0;
       first_flit = -1;
       grants = 0;
+      live_end = -1;
       sender_low_count = 0;
       receiver_low_count = 0;
       sender_quiet = 0;
@@ -161,6 +188,20 @@ package emt_array_pkg;
       flits_lost = 0;
       relay_checks = 0;
       relay_worst = 0;
+      wire_packet = null;
+      wire_remaining = 0;
+      wire_cut = 0;
+      wire_relayed = 0;
+      wire_source = null;
+      wire_owed = 0;
+      wire_discarded = 0;
+      cuts_relayed = 0;
+      cuts_local = 0;
+      cuts_abandoned = 0;
+      owed_relayed = 0;
+      owed_local = 0;
+      discarded_relayed = 0;
+      discarded_local = 0;
       history_base = 0;
     endfunction
 
@@ -181,11 +222,22 @@ package emt_array_pkg;
       return expect_local.size() == 0 && expect_relay.size() == 0;
     endfunction
 
-    // contents no longer predicted, so expected packets are dropped and unmatched ones only counted
+    // Contents no longer predicted, so expected packets are dropped and unmatched ones only counted. The
+    // dropped ones still tell a relayed packet that a reset cuts from a local one.
     function void drop_expectations();
+      foreach (expect_local[k])
+        stale_local.push_back(expect_local[k]);
+      foreach (expect_relay[k])
+        stale_relay.push_back(expect_relay[k]);
       expect_local.delete();
       expect_relay.delete();
       lenient = 1;
+    endfunction
+
+    function void predict_again();
+      lenient = 0;
+      stale_local.delete();
+      stale_relay.delete();
     endfunction
 
     function bit credits_returned();
@@ -204,6 +256,7 @@ package emt_array_pkg;
       bit receiver_live;
       bit can_send;
       bit sent;
+      bit dropped;
       int owner;
       cycle = bench_cycle;
 
@@ -311,20 +364,27 @@ package emt_array_pkg;
         end
         receiving = null;
         discarding = 1;
+        live_end = cycle;
+        cut_wire(!sender_ready_previous);
       end
       owner = (receiving != null) ? receiving.serial : -1;
       if (valid_previous) begin
         if (receiver_live) begin
+          dropped = !head_previous && (discarding || receiving == null);
           flits++;
           receive_flit(head_previous, data_previous, cycle - 1);
           if (receiving != null || head_previous)
             owner = (receiving != null) ? receiving.serial : serial_next - 1;
         end else begin
+          dropped = 1;
           flits_lost++;
         end
+        wire_flit(head_previous, data_previous, cycle - 1, dropped,
+                  (head_previous && !dropped) ? serial_next - 1 : -3);
       end
       history_owner.push_back(owner);
       history_valid.push_back(valid_previous && receiver_live);
+      history_wire.push_back(valid_previous);
       history_credit.push_back(can_send_earlier);
 
       credit_register_previous = credit_previous;
@@ -408,7 +468,8 @@ package emt_array_pkg;
     // A relayed flit on the sender's input pins in cycle i must be on its output pins by cycle i + 4. The count
     // takes cycle i + 1 and the cycle it leaves, and in between only cycles in which it could have left: the
     // output carried no flit and no other packet was open on it, and the sender held a credit. Flits that the
-    // receiver discards, such as the rest of a packet cut by a reset, still occupy the output.
+    // receiver discards, such as the rest of a packet cut by a reset, still occupy the output, and a cut relayed
+    // packet is held to the bound with those flits once it has been sent whole.
     function void check_relay_bound(emt_packet packet, emt_packet source);
       int usable;
       int entered;
@@ -433,9 +494,12 @@ package emt_array_pkg;
         usable = 2;
         for (int u = entered + 2; u < left; u++) begin
           index = history_index(u);
-          if (index < 0 || index >= history_owner.size())
-            continue;
-          if (history_credit[index] && !history_valid[index] &&
+          if (index < 0 || index >= history_owner.size()) begin
+            fail($sformatf("relayed flit %0d of %s: cycle %0d is outside the history of cycles %0d to %0d", k,
+                           packet.text(), u, history_base, history_base + history_owner.size() - 1));
+            break;
+          end
+          if (history_credit[index] && !history_wire[index] &&
               (history_owner[index] == -1 || history_owner[index] == packet.serial))
             usable++;
         end
@@ -447,6 +511,119 @@ package emt_array_pkg;
                          usable, entered, left));
           show_history(entered, left);
         end
+      end
+    endfunction
+
+    // cut packets
+
+    // the expected packet that begins with the flits seen so far
+    function emt_packet begun_by(emt_packet packet, emt_packet candidates[$]);
+      bit same;
+      foreach (candidates[k]) begin
+        if (candidates[k].header != packet.header || candidates[k].payload.size() < packet.payload.size())
+          continue;
+        same = 1;
+        foreach (packet.payload[j])
+          if (packet.payload[j] !== candidates[k].payload[j])
+            same = 0;
+        if (same)
+          return candidates[k];
+      end
+      return null;
+    endfunction
+
+    // The rest of the packet on the wire is owed: the sender finishes it once credits return, and the receiver
+    // discards every flit of it from here on. No run cuts a relayed packet before the copy that relays it, so
+    // the whole packet is owed.
+    function void open_cut(int owed);
+      emt_packet expected;
+      wire_cut = 1;
+      wire_owed = owed;
+      wire_discarded = 0;
+      expected = begun_by(wire_packet, expect_relay);
+      if (expected == null)
+        expected = begun_by(wire_packet, stale_relay);
+      wire_relayed = expected != null;
+      wire_source = (expected != null) ? expected.source : null;
+      if (wire_relayed)
+        cuts_relayed++;
+      else
+        cuts_local++;
+    endfunction
+
+    // A fall of the receiver's ready leaves the open packet owed. A fall of the sender's ready is its reset,
+    // which clears its transmitter, so the rest of the packet is never sent and nothing of it is discarded.
+    function void cut_wire(bit by_sender);
+      if (wire_packet == null || wire_remaining == 0)
+        return;
+      if (by_sender) begin
+        if (wire_cut) begin
+          wire_owed = wire_discarded;
+          close_cut();
+        end
+        cuts_abandoned++;
+        wire_packet = null;
+        wire_remaining = 0;
+        return;
+      end
+      if (!wire_cut)
+        open_cut(wire_remaining);
+    endfunction
+
+    function void close_cut();
+      string kind;
+      kind = wire_relayed ? "relayed" : "local";
+      if (wire_discarded != wire_owed)
+        fail($sformatf("%s packet %s cut after %0d flits: %0d of its %0d remaining flits sent and discarded", kind,
+                       wire_packet.text(), wire_packet.flit_cycle.size() - wire_discarded, wire_discarded,
+                       wire_owed));
+      if (wire_relayed) begin
+        owed_relayed += wire_owed;
+        discarded_relayed += wire_discarded;
+        if (wire_remaining == 0)
+          check_relay_bound(wire_packet, wire_source);
+      end else begin
+        owed_local += wire_owed;
+        discarded_local += wire_discarded;
+      end
+      $display("inner %s: %s packet %s cut after %0d flits, %0d flits discarded, %0d owed", name, kind,
+               wire_packet.text(), wire_packet.flit_cycle.size() - wire_discarded, wire_discarded, wire_owed);
+      wire_cut = 0;
+    endfunction
+
+    function void wire_flit(bit head, logic [63:0] data, int cycle, bit dropped, int serial);
+      if (head) begin
+        if (wire_cut) begin
+          fail($sformatf("header in cycle %0d before the last %0d flits of the cut packet %s", cycle,
+                         wire_remaining, wire_packet.text()));
+          close_cut();
+        end
+        wire_packet = make_packet(data);
+        wire_packet.serial = serial;
+        wire_packet.flit_cycle.push_back(cycle);
+        wire_remaining = payload_length(data);
+        if (dropped)
+          open_cut(1 + wire_remaining);
+      end else begin
+        if (wire_packet == null || wire_remaining == 0) begin
+          fail($sformatf("payload flit %016h in cycle %0d outside any packet of the sender", data, cycle));
+          return;
+        end
+        wire_packet.payload.push_back(data);
+        wire_packet.flit_cycle.push_back(cycle);
+        wire_remaining--;
+      end
+      if (wire_cut) begin
+        wire_discarded++;
+        if (wire_remaining == 0)
+          close_cut();
+      end
+    endfunction
+
+    function void check_cuts_closed();
+      if (wire_cut) begin
+        fail($sformatf("cut packet %s still owes %0d flits", wire_packet.text(), wire_remaining));
+        close_cut();
       end
     endfunction
 
@@ -537,15 +714,23 @@ package emt_array_pkg;
     int command_edge[COPIES];
     int reset_rise[COPIES];
     bit north_south_first;
+    int relay_packets;
     int timesteps;
     int force_words;
     int probes;
     logic [63:0] diagonal[COPIES];
 
+    // start of the link agents' history and what it must hold
+    int reset_low_samples[COPIES];
+    int history_first[COPIES];
+    int agent_flits[COPIES][5];
+    bit history_wrong[COPIES][5];
+
     function new(string name);
       test_name = name;
       epoch = 0;
       north_south_first = 0;
+      relay_packets = 10;
       timesteps = 0;
       force_words = 0;
       probes = 0;
@@ -563,7 +748,11 @@ package emt_array_pkg;
         delivered_east_west[c] = new();
         drained_east_west[c] = new();
         reset_rise[c] = -100;
+        reset_low_samples[c] = 0;
+        history_first[c] = -100;
         for (int l = 0; l < 5; l++) begin
+          agent_flits[c][l] = 0;
+          history_wrong[c][l] = 0;
           outer_nodes[c][l] = new();
           outer_sums[c][l] = new();
           link[c][l] = null;
@@ -587,6 +776,39 @@ package emt_array_pkg;
           if (monitor != null) begin
             receiver = $sformatf("%s.%s", copy_name(neighbor_of(c, l)), link_name(opposite_link(l)));
             monitor.name = $sformatf("%s>%s", sender, receiver);
+          end
+        end
+      end
+    endfunction
+
+    // The link agent keeps one history sample a cycle from the fourth edge that samples its copy's rst_n low,
+    // the first at which the reset has acted on every output, and reads it at the cycle numbers of the flits.
+    // That edge must therefore be cycle 0, and entry k the sample of cycle k. Called at each falling edge,
+    // before the cycle count moves on.
+    function void check_histories();
+      emt_link_agent agent;
+      bit took;
+      for (int c = 0; c < COPIES; c++) begin
+        reset_low_samples[c] = array_reset_n[c] ? 0 : reset_low_samples[c] + 1;
+        if (history_first[c] == -100 && reset_low_samples[c] == 4)
+          history_first[c] = bench_cycle;
+        for (int l = LINK_N; l <= LINK_W; l++) begin
+          agent = link[c][l];
+          if (agent == null)
+            continue;
+          took = agent.flits_received != agent_flits[c][l];
+          agent_flits[c][l] = agent.flits_received;
+          if (history_wrong[c][l] || history_first[c] == -100)
+            continue;
+          if (history_first[c] != 0 || agent.history_owner.size() != bench_cycle + 1 ||
+              agent.history_valid.size() != bench_cycle + 1 || agent.history_credit.size() != bench_cycle + 1 ||
+              agent.history_valid[bench_cycle] != took) begin
+            bench_error({$sformatf("outer %s: history of %0d samples in cycle %0d, last flit %0b, ", port_name(c, l),
+                                   agent.history_owner.size(), bench_cycle, agent.history_valid[$]),
+                         $sformatf("expected %0d, last flit %0b, from cycle 0 at the fourth edge with rst_n low ",
+                                   bench_cycle + 1, took),
+                         $sformatf("(here cycle %0d)", history_first[c])});
+            history_wrong[c][l] = 1;
           end
         end
       end
@@ -635,6 +857,10 @@ package emt_array_pkg;
       int outer_packets;
       int outer_relay_checks;
       int outer_worst;
+      int discarded;
+      int owed;
+      discarded = 0;
+      owed = 0;
       inner_packets = 0;
       inner_relayed = 0;
       inner_unchecked = 0;
@@ -648,11 +874,17 @@ package emt_array_pkg;
           monitor = channel[c][l];
           agent = link[c][l];
           if (monitor != null) begin
-            $display("%s%s", $sformatf("inner %s: %0d local and %0d relayed packets checked, %0d unchecked, ",
-                                       monitor.name, monitor.packets_local, monitor.packets_relayed,
-                                       monitor.packets_unchecked),
-                     $sformatf("%0d flits, %0d lost in flight, %0d grants, worst relay %0d cycles", monitor.flits,
-                               monitor.flits_lost, monitor.grants, monitor.relay_worst));
+            monitor.check_cuts_closed();
+            $display("%s%s%s", $sformatf("inner %s: %0d local and %0d relayed packets checked, %0d unchecked, ",
+                                         monitor.name, monitor.packets_local, monitor.packets_relayed,
+                                         monitor.packets_unchecked),
+                     $sformatf("%0d flits, %0d lost in flight, %0d grants, worst relay %0d cycles, ", monitor.flits,
+                               monitor.flits_lost, monitor.grants, monitor.relay_worst),
+                     $sformatf("%0d relayed and %0d local packets cut, %0d and %0d flits discarded of %0d and %0d %s",
+                               monitor.cuts_relayed, monitor.cuts_local, monitor.discarded_relayed,
+                               monitor.discarded_local, monitor.owed_relayed, monitor.owed_local, "owed"));
+            discarded += monitor.discarded_relayed;
+            owed += monitor.owed_relayed;
             inner_packets += monitor.packets_local + monitor.packets_relayed;
             inner_relayed += monitor.packets_relayed;
             inner_unchecked += monitor.packets_unchecked;
@@ -672,14 +904,15 @@ package emt_array_pkg;
           end
         end
       end
-      $display("%s%s%s", $sformatf("%s run %s: %0d copies, %0d cycles, %0d timesteps, ",
-                                   (bench_errors == 0) ? "ARRAY PASS:" : "ARRAY FAIL:", test_name, COPIES, bench_cycle,
-                                   timesteps),
+      $display("%s%s%s%s", $sformatf("%s run %s: %0d copies, %0d cycles, %0d timesteps, ",
+                                     (bench_errors == 0) ? "ARRAY PASS:" : "ARRAY FAIL:", test_name, COPIES,
+                                     bench_cycle, timesteps),
                $sformatf("%0d packets checked on inner links (%0d relayed, %0d unchecked), %0d on outer links, ",
                          inner_packets, inner_relayed, inner_unchecked, outer_packets),
-               $sformatf("%0d relay checks (worst %0d cycles), %0d force words read out, %0d reset probes, %0d errors",
+               $sformatf("%0d relay checks (worst %0d cycles), %0d discarded relayed flits of %0d owed, ",
                          inner_relay_checks + outer_relay_checks,
-                         (inner_worst > outer_worst) ? inner_worst : outer_worst, force_words, probes, bench_errors));
+                         (inner_worst > outer_worst) ? inner_worst : outer_worst, discarded, owed),
+               $sformatf("%0d force words read out, %0d reset probes, %0d errors", force_words, probes, bench_errors));
       if (bench_errors != 0)
         $fatal(1, "array bench failed with %0d errors", bench_errors);
       $finish;
@@ -1348,6 +1581,11 @@ package emt_array_pkg;
       int out_of[2][2];
       int waited;
       int flits_before;
+      int reset_fall;
+      int relayed_before[COPIES][5];
+      int local_before[COPIES][5];
+      int owed_relayed;
+      int owed_local;
       reset_copy = COPY_SE;
 
       // flows into se through sw and ne, and out of se, each as a copy and its outer edge
@@ -1371,8 +1609,8 @@ package emt_array_pkg;
         waited++;
       end
       for (int k = 0; k < 2; k++) begin
-        relay_traffic(into[k][0], into[k][1], 10);
-        relay_traffic(out_of[k][0], out_of[k][1], 10);
+        relay_traffic(into[k][0], into[k][1], relay_packets);
+        relay_traffic(out_of[k][0], out_of[k][1], relay_packets);
       end
 
       // Reset in mid-traffic, once the exchange has flits on se's north link, or with a node packet from se
@@ -1385,7 +1623,17 @@ package emt_array_pkg;
       end
       assert (waited < 2000)
       else bench_error("north-south exchange never reached se's north link");
+      for (int c = 0; c < COPIES; c++) begin
+        for (int l = LINK_N; l <= LINK_W; l++) begin
+          monitor = channel[c][l];
+          if (monitor == null)
+            continue;
+          relayed_before[c][l] = monitor.owed_relayed;
+          local_before[c][l] = monitor.owed_local;
+        end
+      end
       array_reset_n[reset_copy] = 0;
+      reset_fall = bench_cycle;
 
       // only protocol checks on se's links from here on
       for (int l = LINK_N; l <= LINK_W; l++) begin
@@ -1457,13 +1705,48 @@ package emt_array_pkg;
         end
       end
 
+      // Packets cut by the reset. The ready of se falls on the third edge with rst_n low, so se is no longer live
+      // for its neighbors' flits in the cycle after that edge, and they see the fall a cycle later. A neighbor
+      // that was sending into se sends the rest of its packet once se grants again, and se discards all of it,
+      // so exactly the flits that se had not taken are discarded. A packet from se is cleared by its reset.
+      for (int l = LINK_N; l <= LINK_W; l++) begin
+        int next;
+        next = neighbor_of(reset_copy, l);
+        if (next < 0)
+          continue;
+        for (int direction = 0; direction < 2; direction++) begin
+          monitor = (direction == 0) ? channel[next][opposite_link(l)] : channel[reset_copy][l];
+          assert (monitor.live_end == reset_fall + 3 + direction)
+          else bench_error($sformatf("inner %s: receiver no longer live from cycle %0d, expected %0d",
+                                     monitor.name, monitor.live_end, reset_fall + 3 + direction));
+        end
+      end
+      owed_relayed = 0;
+      owed_local = 0;
+      for (int c = 0; c < COPIES; c++) begin
+        for (int l = LINK_N; l <= LINK_W; l++) begin
+          monitor = channel[c][l];
+          if (monitor == null)
+            continue;
+          monitor.check_cuts_closed();
+          if (neighbor_of(c, l) == reset_copy) begin
+            owed_relayed += monitor.owed_relayed - relayed_before[c][l];
+            owed_local += monitor.owed_local - local_before[c][l];
+          end
+        end
+      end
+      $display("reset of se: %0d relayed and %0d local flits discarded on its inputs, as owed", owed_relayed,
+               owed_local);
+      assert (owed_relayed > 0)
+      else bench_error("the reset of se cut no relayed packet on its inputs, so no discarded relayed flit is checked");
+
       // contents are predicted again from the next begin on
       for (int c = 0; c < COPIES; c++) begin
         for (int l = LINK_N; l <= LINK_W; l++) begin
           monitor = channel[c][l];
           agent = link[c][l];
           if (monitor != null)
-            monitor.lenient = 0;
+            monitor.predict_again();
           if (agent != null)
             agent.optional.delete();
         end

@@ -78,6 +78,7 @@ module emt_array_tb;
 
   // inner edges, where the north and east ports of the lower copies face the south and west ports of the upper ones
   int fault;
+  int fault_east;
 
   emt_array_edge #(
     .LOWER_COPY (COPY_SW),
@@ -120,7 +121,7 @@ module emt_array_tb;
     .clk              (clk),
     .lower_reset_n    (rst_n[COPY_SE]),
     .upper_reset_n    (rst_n[COPY_NE]),
-    .fault            (FAULT_NONE),
+    .fault            (fault_east),
     .lower_out_valid  (out_valid[COPY_SE][LINK_N]),
     .lower_out_head   (out_head[COPY_SE][LINK_N]),
     .lower_out_data   (out_data[COPY_SE][LINK_N]),
@@ -238,6 +239,7 @@ module emt_array_tb;
   string test_name;
   string fault_name;
   int watchdog_cycles;
+  int first_cycle;
   emt_array_runs runs;
 
   // clock and cycle count
@@ -249,6 +251,8 @@ module emt_array_tb;
   end
 
   always @(negedge clk) begin
+    if (runs != null)
+      runs.check_histories();
     bench_cycle = bench_cycle + 1;
     -> bench_tick;
   end
@@ -262,22 +266,34 @@ module emt_array_tb;
   end
 
   // The link model keeps its history from its fourth sample on, so we count cycles from -3 to line that history
-  // up with the cycle numbers of its flits.
+  // up with the cycle numbers of its flits. A bad input starts the count elsewhere.
   initial begin
-    bench_cycle = -3;
+    if (!$value$plusargs("first_cycle=%d", first_cycle))
+      first_cycle = -3;
+    bench_cycle = first_cycle;
     watchdog_cycles = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "exchange";
     fault = FAULT_NONE;
+    fault_east = FAULT_NONE;
     if ($value$plusargs("fault=%s", fault_name)) begin
       case (fault_name)
         "swap_data": fault = FAULT_SWAP_DATA;
         "stuck_credit": fault = FAULT_STUCK_CREDIT;
+        "drop_after_cut": fault_east = FAULT_DROP_AFTER_CUT;
+        "head_after_cut": fault_east = FAULT_HEAD_AFTER_CUT;
+        "delay_after_cut": fault_east = FAULT_DELAY_AFTER_CUT;
+        "early_ready": fault_east = FAULT_EARLY_READY;
+        "stop_after_cut": fault_east = FAULT_STOP_AFTER_CUT;
         default: bench_error($sformatf("unknown fault %s", fault_name));
       endcase
-      $display("fault %s on the wires from nw to sw", fault_name);
+      if (fault != FAULT_NONE)
+        $display("fault %s on the wires from nw to sw", fault_name);
+      else
+        $display("fault %s on the wires between ne and se", fault_name);
     end
     runs = new(test_name);
+    void'($value$plusargs("relay_packets=%d", runs.relay_packets));
 
     // A wrong exchange order, as a bad input, never forwards the diagonal records.
     if ($test$plusargs("north_south_first")) begin
