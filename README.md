@@ -115,8 +115,11 @@ Open (the sign-off and layout check items also in `signoff/pending`):
   top's unit gates held open alone, about 5.4% against 15%), the position arbiter's feeder term (no store is
   queued while the feeder walks) and one bit of the force unit's tile arbiter mask (868 against 871 edges per
   kcycle on the dense workload, which only the rate figure shows).
-- The array bench's link agent history offset and its count of discarded relayed flits are weaker than the rest
-  of the bench.
+- The benches' link agent histories are now checked every cycle and a read outside them fails (the macro bench
+  read them two cycles late before; its worst relay is now the bound of 4 cycles), and the array bench checks the
+  exact count of relayed flits that a copy's reset discards. Two cases stay unchecked: the monitor's guard for a
+  cycle outside its history, which no bad input can reach, and a relayed packet that arrives already cut, which
+  no run produces.
 
 ## Tools
 
