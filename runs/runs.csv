@@ -41,3 +41,4 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 030,2026-12-25,emt_top,5_1_grt_030a,-148.3,-20922,2.5,0,,,85920,dc4a6f7
 030,2026-12-25,emt_top,5_1_grt_030b,-23.4,-776,2.8,0,,,85243,575d4f2
 030,2026-12-25,emt_top,5_1_grt_030d,8.2,0,4.8,0,,,85126,96debf7
+031,2026-12-25,emt_top,6_final_flow_report,-30.1,-755.7,-13.1,0,0,97077,,96debf7

@@ -16,9 +16,11 @@ command run on it except the RTL's function checks, which CI runs on every commi
 and power checks (slack, electrical and clocks open), run 029 DRC, LVS, equivalence, the RTL match and the
 gate-level bench (all pass). Its ECO stage stopped in its detailed route in each attempt, so the top is not
 signed off. Run 030 rebuilt the top on the new tile with an own clock trunk as far as global routing, where
-every clock budget item is met in the flow's estimate; its detailed route, ECO and sign-off come next. Sign-off
+every clock budget item is met in the flow's estimate, and run 031 routed it in detail with no violation (4 h
+51 min). The flow's final report reads setup -30.1 ps at SS and hold -13.1 ps at FF on run 031; its ECO stage
+and sign-off come next. Sign-off
 is the machine's `signoff` command, which this project needs; only its SIGNOFF PASS counts as signed off.
-Records: runs/030-new-tile-tree-and-top-trunk.rst, runs/029-top-drc-lvs-and-eco-route-on-run-027.rst,
+Records: runs/031-top-detailed-route.rst, runs/030-new-tile-tree-and-top-trunk.rst, runs/029-top-drc-lvs-and-eco-route-on-run-027.rst,
 runs/028-top-signoff-and-eco-on-run-027.rst and runs/027-locked-outline-first-layout.rst; the top's figures
 below come from runs 028 and 029 (checks of commit 0d2d8c3 and of commit 70622b8), the tile's from run 030
 (this README's commit). Integration notes for the chip are in `doc/integration.rst`.
@@ -91,10 +93,13 @@ Open (the sign-off and layout check items also in `signoff/pending`):
   attempts. Run 030's top, with an own trunk and H to the tile pins, the unit gates fed from the trunk's centre
   node and the builder's delay chains cut, meets every item in the flow's estimate at global route (insertion 498.1 ps, skew 85.3 ps, tile pins 222.2 ps and 5.6 ps apart, lag 11.4 ps),
   but it is not yet routed or checked.
-- Run 030's top is placed, its tree built and globally routed (setup +8.2 ps at SS, hold +4.8 ps at FF, no
-  overflow, in the flow's estimate), with the w link paths that ran back to stranded placement buffers fixed
-  (-148.3 ps in the first attempt, and the cause of run 027's worst path). Its detailed route, ECO stage and
-  sign-off have not run.
+- Run 030's top is routed in detail with no violation (run 031, 4 h 51 min at 10 threads, twice run 027's
+  route, with a long tail of passes that keep one or two threads busy). The flow's final report reads setup
+  -30.1 ps at SS on 79 endpoints (worst a scatter-add AND2x2 that drives 28.5 fF of routed wire into the north
+  halo force memory), hold -13.1 ps at FF on 21 (worst a scan path from force queue 0 into the s link
+  transmitter) and 82 pins over the slew limit. The ECO stage repairs these classes, but its reroute of the whole
+  die would take about as long as the route, and it has not run on run 031; nor have the sign-off command and
+  the project's flat checks reported on it.
 - Flat timing on run 027 (run 028): func setup -43.3 ps at SS, hold -24.1 ps at FF, shift hold -31.5 ps at FF at
   scan_en.
 - The M9 straps of run 027 stand 0.8 um left of the bump centres (pdn.tcl subtracted half a strap width from
