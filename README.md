@@ -120,11 +120,13 @@ Open (the sign-off and layout check items also in `signoff/pending`):
   top's unit gates held open alone, about 5.4% against 15%), the position arbiter's feeder term (no store is
   queued while the feeder walks) and one bit of the force unit's tile arbiter mask (868 against 871 edges per
   kcycle on the dense workload, which only the rate figure shows).
-- The benches' link agent histories are now checked every cycle and a read outside them fails (the macro bench
-  read them two cycles late before; its worst relay is now the bound of 4 cycles), and the array bench checks the
-  exact count of relayed flits that a copy's reset discards. Two cases stay unchecked: the monitor's guard for a
-  cycle outside its history, which no bad input can reach, and a relayed packet that arrives already cut, which
-  no run produces.
+- The array bench now checks its link agents' histories every cycle and the exact count of relayed flits that
+  a copy's reset discards. Two cases there stay unchecked: the monitor's guard for a cycle outside its history,
+  which no bad input can reach, and a relayed packet that arrives already cut, which no run produces. The macro
+  bench still reads its outer link agents' history two cycles late, so its relay bound checks read 2 or 3
+  cycles where the relay takes 4. The same history check, put into the macro bench, passed its RTL runs but
+  failed every start of sign-off's gate-level simulation (run 031), where the agents' first sample comes one
+  cycle later, so it was taken out again.
 
 ## Tools
 
