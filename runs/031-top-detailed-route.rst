@@ -68,8 +68,37 @@ then routes the whole die again on the kept guides, because the incremental rout
 attempt on run 027 (run 029). On this layout the full route took 4 h 51 min, so the stage would take about five
 hours, more than the session had left after the route. It has not run on run 031.
 
+Sign-off
+--------
+
+The sign-off command ran on run 031 with the checkout at commit fc8cda8 (signoff run signoff/emt_top.toml -j 8
+--out build/signoff/emt_top_031), alone but for a CI run of the project beside it. The items that had reported
+when this record was written:
+
+=============  ==========================================================================================
+check          result
+=============  ==========================================================================================
+slack          open: setup -30.1 ps at SS on 79 of 36,360 endpoints (TNS -0.756 ns), the scatter-add path
+               above; hold -10.8 ps at FF on 10 endpoints (worst a force queue 3 register's QN into the scan
+               input of tile_rst_n[3]) and -0.4 ps at TT on one (the force queue 0 path above)
+electrical     open: 82 pins over the 320 ps slew limit at SS, worst 379.3 ps at the scan input of
+               u_spine/tile_res_credit[5]; 30 at TT and 39 at FF, worst in the position arbiter
+clocks         open: 39 register clock pins over 60 ps at TT, up to 133.3 ps, on one leaf of force queue 6's
+               entry 7 (a BUFx8 that drives 12 registers spread over 31 x 13 um); the other eight items pass
+gatesim        fail, 0 of 24: every start failed the macro bench's new history check in its first cycle,
+               since against the netlist the link agents' first sample comes one cycle later than against the
+               RTL. The check has been taken out again (commit 024595f); the design was not at fault
+lvs            pass, 7 of 7
+ir, power      pass
+routing        pass, 5 of 5
+others         size, placement, grid, structure, coverage, equiv, crossings, parasitics, corners, rtl,
+               macros, exceptions, constrained, sdc and bench pass
+=============  ==========================================================================================
+
+DRC, mutants, goals and the record had not reported.
+
 Not run on this layout
 ----------------------
 
-At the time of this record the ECO stage, the top's sign-off and the project's flat checks have not reported on
-run 031. The routed picture of the top is runs/031-emt_top-routed.png.
+At the time of this record the ECO stage, the sign-off command's DRC, and the project's flat checks have not
+reported on run 031. The routed picture of the top is runs/031-emt_top-routed.png.

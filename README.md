@@ -17,8 +17,9 @@ and power checks (slack, electrical and clocks open), run 029 DRC, LVS, equivale
 gate-level bench (all pass). Its ECO stage stopped in its detailed route in each attempt, so the top is not
 signed off. Run 030 rebuilt the top on the new tile with an own clock trunk as far as global routing, where
 every clock budget item is met in the flow's estimate, and run 031 routed it in detail with no violation (4 h
-51 min). The flow's final report reads setup -30.1 ps at SS and hold -13.1 ps at FF on run 031; its ECO stage
-and sign-off come next. Sign-off
+51 min). On run 031 the sign-off command reads setup -30.1 ps at SS and hold -10.8 ps at FF, with slew,
+clock slew and the gate-level bench open and LVS, IR and routing passing (DRC not yet reported); its ECO stage
+comes next. Sign-off
 is the machine's `signoff` command, which this project needs; only its SIGNOFF PASS counts as signed off.
 Records: runs/031-top-detailed-route.rst, runs/030-new-tile-tree-and-top-trunk.rst, runs/029-top-drc-lvs-and-eco-route-on-run-027.rst,
 runs/028-top-signoff-and-eco-on-run-027.rst and runs/027-locked-outline-first-layout.rst; the top's figures
@@ -32,7 +33,8 @@ below come from runs 028 and 029 (checks of commit 0d2d8c3 and of commit 70622b8
 | target | specification | measured | source |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | PASS at the locked outline (setup +10.4 ps at SS, hold +5.8 ps at FF, drc, lvs, ir, gatesim, equiv, die-area goal); clock latency 227.8 ps and skew 27.5 ps at SS | run 030 (7db1cb0) |
-| top sign-off | SIGNOFF PASS | not signed off: slack, electrical and clocks open (run 028); drc (the command's sample of 245 of 1,225 windows) and lvs find nothing, equivalence, RTL match and gate-level bench pass (run 029) | runs 028 and 029 on run 027 (09c6c1d) |
+| top sign-off, run 031 | SIGNOFF PASS | not signed off: slack (setup -30.1 ps at SS on 79 endpoints, hold -10.8 ps at FF on 10), electrical (82 slew pins at SS) and clocks (39 register clock pins up to 133.3 ps at TT on one leaf) open, gatesim failed on a bench check since taken out; lvs, ir, routing, equiv, rtl and the rest pass; drc not yet reported | run 031 (layout from the files of 96debf7, sign-off at fc8cda8) |
+| top sign-off, run 027 | SIGNOFF PASS | not signed off: slack, electrical and clocks open (run 028); drc (the command's sample of 245 of 1,225 windows) and lvs find nothing, equivalence, RTL match and gate-level bench pass (run 029) | runs 028 and 029 on run 027 (09c6c1d) |
 | clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | setup -42.6 ps at SS on 326 endpoints (TNS -3.36 ns), worst from the w link's input register u_link_w/flit_data[14]; hold -5.7 ps at SS, -24.1 ps at FF on up to 15 endpoints (a scan input in the w link) | run 028 sign-off of run 027 |
 | link ports | flops with no logic to the pin, 375 ps inside the copy | outputs straight from the register's QN; link registers 4.8 to 10.2 um from their pins (floorplan check PASS); port budgets pass at sign-off, flat hold at the e link inputs -19.5 ps at FF | run 028 on run 027 |
 | port registers near the mean clock | within 46.85 ps | 28.9, 31.9 and 33.4 ps at SS, TT and FF (sign-off clocks check) | run 028 on run 027 |
@@ -98,8 +100,8 @@ Open (the sign-off and layout check items also in `signoff/pending`):
   -30.1 ps at SS on 79 endpoints (worst a scatter-add AND2x2 that drives 28.5 fF of routed wire into the north
   halo force memory), hold -13.1 ps at FF on 21 (worst a scan path from force queue 0 into the s link
   transmitter) and 82 pins over the slew limit. The ECO stage repairs these classes, but its reroute of the whole
-  die would take about as long as the route, and it has not run on run 031; nor have the sign-off command and
-  the project's flat checks reported on it.
+  die would take about as long as the route, and it has not run on run 031. The sign-off command's figures
+  are in the table above; the project's flat checks have not reported on run 031.
 - Flat timing on run 027 (run 028): func setup -43.3 ps at SS, hold -24.1 ps at FF, shift hold -31.5 ps at FF at
   scan_en.
 - The M9 straps of run 027 stand 0.8 um left of the bump centres (pdn.tcl subtracted half a strap width from
