@@ -27,7 +27,8 @@ package emt_model_pkg;
 
   localparam int HOME_CAPACITY = 256;
   localparam int HALO_CAPACITY = 128;
-  localparam int RUN_CAPACITY = 4;
+  localparam int RUN_CAPACITY_NS = 10;
+  localparam int RUN_CAPACITY_EW = 4;
   localparam int CELL_COUNT = 16;
 
   function automatic int opposite_link(int link_code);
@@ -568,7 +569,9 @@ package emt_model_pkg;
 
   // macro model
 
+  // A run's start is its first record's position within its stack.
   class emt_run;
+    int stack;
     int source;
     int return_distance;
     int owner_base;
@@ -577,12 +580,39 @@ package emt_model_pkg;
     int last_cell;
   endclass
 
+  // Halo records of one return class: stack 0 holds return distance 0 from memory word 0 upward, stack 1
+  // every greater distance from word 127 downward.
+  class emt_stack;
+    logic [63:0] records[$];
+    int cells[$];
+  endclass
+
+  function automatic int stack_word(int stack, int position);
+    return (stack == 0) ? position : HALO_CAPACITY - 1 - position;
+  endfunction
+
+  // record index that a node packet's base and a halo-sum word carry
+  function automatic int stack_index(int stack, int position);
+    return (stack == 0) ? position : HALO_CAPACITY + position;
+  endfunction
+
   // Per-region and per-link queues are kept in objects and always changed through a handle: the
   // simulator corrupts a queue method called on an array element selected by a variable index.
+  // The records and cells queues hold every stored record of the region in arrival order.
   class emt_region;
     logic [63:0] records[$];
     int cells[$];
+    emt_stack stack[2];
     emt_run runs[$];
+
+    function new();
+      stack[0] = new();
+      stack[1] = new();
+    endfunction
+
+    function int run_limit(int region);
+      return (region == LINK_N || region == LINK_S) ? RUN_CAPACITY_NS : RUN_CAPACITY_EW;
+    endfunction
   endclass
 
   class emt_packet_list;
@@ -659,27 +689,27 @@ package emt_model_pkg;
       return home_record.size();
     endfunction
 
-    function logic [63:0] read_force(int region, int index);
-      if (region == REGION_HOME)
-        return home_force[index % HOME_CAPACITY];
-      return halo_force[region][index % HALO_CAPACITY];
-    endfunction
-
-    // a word outside its region is discarded
+    // A halo region's record index 128 + i is stack 1's i-th record, which sits in memory word 127 - i.
+    // An index of 256 or more lies outside every region, and the word is discarded.
     function void add_force(int region, int index, logic [62:0] value);
       if (region == REGION_HOME && index < HOME_CAPACITY)
         home_force[index] = {1'b0, force_add(home_force[index][62:0], value)};
       else if (region >= 1 && region <= 4 && index < HALO_CAPACITY)
-        halo_force[region][index] = {1'b0, force_add(halo_force[region][index][62:0], value)};
+        add_word(region, index, value);
+      else if (region >= 1 && region <= 4 && index < 2 * HALO_CAPACITY)
+        add_word(region, 2 * HALO_CAPACITY - 1 - index, value);
     endfunction
 
-    // particle id to region and index
+    function void add_word(int region, int word, logic [62:0] value);
+      halo_force[region][word] = {1'b0, force_add(halo_force[region][word][62:0], value)};
+    endfunction
+
+    // particle id to region and memory word
     function void add_to_particle(int particle, logic [62:0] value);
       if (particle < HOME_CAPACITY)
         add_force(REGION_HOME, particle, value);
       else
-        add_force(1 + (particle - HOME_CAPACITY) / HALO_CAPACITY, (particle - HOME_CAPACITY) % HALO_CAPACITY,
-                  value);
+        add_word(1 + (particle - HOME_CAPACITY) / HALO_CAPACITY, (particle - HOME_CAPACITY) % HALO_CAPACITY, value);
     endfunction
 
     // a packet arriving on a link; returns the relayed copy, if any
@@ -754,30 +784,37 @@ package emt_model_pkg;
       end
     endfunction
 
+    // A packet extends the last run of its own stack or opens a run there; the run limit counts both stacks.
     function void store_halo(int region, logic [63:0] header, logic [63:0] records[$]);
       int source;
       int distance;
       int base;
       int cell_index;
       int stored;
+      int stack;
       emt_run run;
       emt_region area;
+      emt_stack place;
       bit extend;
       area = halo[region];
       if (records.size() == 0)
         return;
       source = header_region(header);
       distance = header_return_hop(header) - header_hop(header);
+      stack = (distance != 0) ? 1 : 0;
+      place = area.stack[stack];
       base = header_base(header);
       cell_index = int'(header[19:16]);
       extend = 0;
-      if (area.runs.size() > 0) begin
-        run = area.runs[$];
+      run = null;
+      for (int r = area.runs.size() - 1; r >= 0 && run == null; r--)
+        if (area.runs[r].stack == stack)
+          run = area.runs[r];
+      if (run != null)
         extend = run.source == source && run.return_distance == distance &&
                  ((run.owner_base + run.count) % 256) == base && cell_index >= run.last_cell;
-      end
       if (!extend) begin
-        if (area.runs.size() == RUN_CAPACITY) begin
+        if (area.runs.size() == area.run_limit(region)) begin
           flag_run_full = 1;
           return;
         end
@@ -786,11 +823,12 @@ package emt_model_pkg;
           return;
         end
         run = new();
+        run.stack = stack;
         run.source = source;
         run.return_distance = distance;
         run.owner_base = base;
         run.count = 0;
-        run.start = area.records.size();
+        run.start = place.records.size();
         run.last_cell = cell_index;
         area.runs.push_back(run);
       end
@@ -799,6 +837,8 @@ package emt_model_pkg;
         if (area.records.size() < HALO_CAPACITY) begin
           area.records.push_back(records[k]);
           area.cells.push_back(cell_index);
+          place.records.push_back(records[k]);
+          place.cells.push_back(cell_index);
           stored++;
         end else begin
           flag_overflow = 1;
@@ -816,6 +856,7 @@ package emt_model_pkg;
       int first;
       emt_packet packet;
       emt_region area;
+      emt_stack place;
       link_mask = int'(command.header[15:12]);
       source_mask = int'(command.header[20:16]);
       record_hop = int'(command.header[27:24]);
@@ -834,12 +875,14 @@ package emt_model_pkg;
           end else begin
             area = halo[region];
             foreach (area.runs[r]) begin
+              place = area.stack[area.runs[r].stack];
               first = area.runs[r].start;
               while (first < area.runs[r].start + area.runs[r].count) begin
-                packet = make_packet(node_header(record_hop, record_hop, 0, region, area.cells[first], first, 0));
+                packet = make_packet(node_header(record_hop, record_hop, 0, region, place.cells[first],
+                                                 stack_index(area.runs[r].stack, first), 0));
                 while (first < area.runs[r].start + area.runs[r].count &&
-                       area.cells[first] == header_cell(packet.header)) begin
-                  packet.payload.push_back(area.records[first]);
+                       place.cells[first] == header_cell(packet.header)) begin
+                  packet.payload.push_back(place.records[first]);
                   first++;
                 end
                 post_send(packet, link_mask, record_hop);
@@ -872,6 +915,7 @@ package emt_model_pkg;
       int last_cell;
       int last;
       emt_region area;
+      emt_stack place;
       particle.delete();
       record.delete();
       last = (8 * group + 7 < home_record.size()) ? 8 * group + 7 : home_record.size() - 1;
@@ -885,10 +929,13 @@ package emt_model_pkg;
       end
       for (int region = 1; region < 5; region++) begin
         area = halo[region];
-        foreach (area.records[k]) begin
-          if (area.cells[k] >= first_cell && area.cells[k] <= last_cell) begin
-            particle.push_back(HOME_CAPACITY + (region - 1) * HALO_CAPACITY + k);
-            record.push_back(area.records[k]);
+        for (int s = 0; s < 2; s++) begin
+          place = area.stack[s];
+          foreach (place.records[k]) begin
+            if (place.cells[k] >= first_cell && place.cells[k] <= last_cell) begin
+              particle.push_back(HOME_CAPACITY + (region - 1) * HALO_CAPACITY + stack_word(s, k));
+              record.push_back(place.records[k]);
+            end
           end
         end
       end
@@ -939,7 +986,7 @@ package emt_model_pkg;
           packet = make_packet(halo_sum_header(area.runs[r].return_distance, 0, area.runs[r].source,
                                                area.runs[r].owner_base, area.runs[r].count));
           for (int k = 0; k < area.runs[r].count; k++)
-            packet.payload.push_back(halo_force[region][area.runs[r].start + k]);
+            packet.payload.push_back(halo_force[region][stack_word(area.runs[r].stack, area.runs[r].start + k)]);
           packets.push_back(packet);
         end
       end

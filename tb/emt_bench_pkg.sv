@@ -12,12 +12,21 @@ package emt_bench_pkg;
     repeat (cycles) @(bench_tick);
   endtask
 
+  int link_errors = 0;
+
   function automatic void bench_error(string message);
     bench_errors++;
-    if (bench_errors <= 40)
+    $display("ERROR: cycle %0d: %s", bench_cycle, message);
+  endfunction
+
+  // A wrong packet can bring many more behind it, so the link models print only their first 40 errors.
+  function automatic void link_error(string message);
+    bench_errors++;
+    link_errors++;
+    if (link_errors <= 40)
       $display("ERROR: cycle %0d: %s", bench_cycle, message);
-    if (bench_errors == 40)
-      $display("ERROR: further errors are counted but not printed");
+    if (link_errors == 40)
+      $display("ERROR: further errors of the link models are counted but not printed");
   endfunction
 
   // The agent plays the abutted neighbor on one edge. It sends queued packets under the macro's credits,
@@ -66,6 +75,8 @@ package emt_bench_pkg;
     emt_packet optional[$];
     emt_packet last_of_type[16];
     emt_packet last_cut;
+    bit keep_received;
+    emt_packet received[$];
     int packets_received;
     int flits_received;
     int flits_sent;
@@ -114,6 +125,7 @@ package emt_bench_pkg;
       discarding = 0;
       serial_next = 0;
       last_cut = null;
+      keep_received = 0;
       packets_received = 0;
       flits_received = 0;
       flits_sent = 0;
@@ -129,7 +141,7 @@ package emt_bench_pkg;
     endfunction
 
     function void fail(string message);
-      bench_error($sformatf("link %s: %s", name, message));
+      link_error($sformatf("link %s: %s", name, message));
     endfunction
 
     function void send(emt_packet packet);
@@ -155,6 +167,11 @@ package emt_bench_pkg;
     // every flit sent has been taken out of the macro's buffer
     function bit buffer_returned();
       return !sending_busy() && credits == 8;
+    endfunction
+
+    function void drop_expectations();
+      expect_local.delete();
+      expect_relay.delete();
     endfunction
 
     function bit expectations_met();
@@ -369,6 +386,8 @@ package emt_bench_pkg;
 
     function void complete(emt_packet packet);
       packets_received++;
+      if (keep_received)
+        received.push_back(packet);
       last_of_type[header_type(packet.header)] = packet;
       if (expect_relay.size() > 0 && packet.same_as(expect_relay[0])) begin
         check_relay_bound(packet, expect_relay[0].source);

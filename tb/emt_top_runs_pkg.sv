@@ -603,12 +603,6 @@ package emt_top_runs_pkg;
       end
     endfunction
 
-    function void make_dense_standard();
-      int home_cells[$] = '{48, 80, 80, 48};
-      int halo_cells[$] = '{24, 40, 40, 24};
-      make_dense(4, home_cells, halo_cells);
-    endfunction
-
     function void make_dense_short();
       int home_cells[$] = '{40, 40, 40, 40};
       int halo_cells[$] = '{20, 30, 30, 20};
@@ -617,16 +611,50 @@ package emt_top_runs_pkg;
 
     // runs
 
-    // dense workload; the figure counts edges from start to done
-    // Dense workload, the run that measures edges per kcycle. The power run uses a shorter one.
-    task run_dense(bit power_run);
+    // The dense rate is measured on 256 home particles spread uniformly through one cell of 4,096 units
+    // on each axis, with 128 records from each neighbor in the same cell, column pitches of 4,096 and a
+    // cutoff above every distance. The neighbors return the halo sums of our records at full link rate
+    // from 1,000 cycles after the start header, while the walk runs.
+    task run_dense_rate();
+      int cycles;
+      int z_low;
+      network_dense();
+      network[64] = {16'(-4096), 16'(-4096), 16'(4096), 16'(4096)};
+      configure_all(LINK_N);
+      clear_workload();
+      z_low = -32768 + 4096 * 8;
+      for (int k = 0; k < 256; k++) begin
+        work_home.push_back(random_record(-2048, 2047, -2048, 2047, z_low, z_low + 4095));
+        work_home_cell.push_back(8);
+      end
+      for (int l = LINK_N; l <= LINK_W; l++)
+        for (int k = 0; k < 128; k++)
+          add_halo(l, random_record(-2048, 2047, -2048, 2047, z_low, z_low + 4095), 8);
+      command_begin(LINK_N);
+      load_workload(LINK_N);
+      wait_taken(20000, "loads");
+      command_send(LINK_N, 4'b1111, 5'b00001, 0);
+      make_all_sums(64);
+      for (int l = LINK_N; l <= LINK_W; l++)
+        sum_delay[l] = 1000;
+      command_start(LINK_N, 0, cycles);
+      clear_delays();
+      $display("edges per tile: %0d %0d %0d %0d %0d %0d %0d %0d", model.tile_edges[0], model.tile_edges[1],
+               model.tile_edges[2], model.tile_edges[3], model.tile_edges[4], model.tile_edges[5],
+               model.tile_edges[6], model.tile_edges[7]);
+      assert (model.edges >= 90000)
+      else bench_error($sformatf("dense workload has only %0d edges", model.edges));
+      $display("dense workload: %0d edges in %0d cycles", model.edges, cycles);
+      $display("FIGURE edges_per_kcycle %0d", model.edges * 1000 / cycles);
+      command_readout(LINK_N, 0);
+    endtask
+
+    // Equalized dense workload for the power run: every tile takes the same edges, so the arrays stay busy.
+    task run_power_workload();
       int cycles;
       network_dense();
       configure_all(LINK_N);
-      if (power_run)
-        make_dense_short();
-      else
-        make_dense_standard();
+      make_dense_short();
       command_begin(LINK_N);
       load_workload(LINK_N);
       wait_taken(20000, "loads");
@@ -635,33 +663,24 @@ package emt_top_runs_pkg;
       sum_spread_percent = 60;
 
       // the power window lies well inside the compute phase
-      if (power_run) begin
-        fork
-          begin
-            tick(1000);
-            $display("FIGURE load_start_ns %0d", int'($realtime));
-            tick(20000);
-            $display("FIGURE load_end_ns %0d", int'($realtime));
-          end
-        join_none
-      end
+      fork
+        begin
+          tick(1000);
+          $display("FIGURE load_start_ns %0d", int'($realtime));
+          tick(20000);
+          $display("FIGURE load_end_ns %0d", int'($realtime));
+        end
+      join_none
       command_start(LINK_N, 0, cycles);
       sum_spread_percent = 0;
       $display("edges per tile: %0d %0d %0d %0d %0d %0d %0d %0d", model.tile_edges[0], model.tile_edges[1],
                model.tile_edges[2], model.tile_edges[3], model.tile_edges[4], model.tile_edges[5],
                model.tile_edges[6], model.tile_edges[7]);
-      if (power_run) begin
-        assert (cycles > 23000)
-        else bench_error($sformatf("compute phase of %0d cycles ends inside the power window", cycles));
-        $display("power run: %0d edges per kcycle", model.edges * 1000 / cycles);
-      end else begin
-        assert (model.edges >= 60000)
-        else bench_error($sformatf("dense workload has only %0d edges", model.edges));
-        $display("FIGURE edges_per_kcycle %0d", model.edges * 1000 / cycles);
-      end
+      assert (cycles > 23000)
+      else bench_error($sformatf("compute phase of %0d cycles ends inside the power window", cycles));
+      $display("power run: %0d edges per kcycle", model.edges * 1000 / cycles);
       command_readout(LINK_N, 0);
-      if (power_run)
-        idle_window(4000);
+      idle_window(4000);
     endtask
 
     // links quiet and clock running, after the tiles' clock gates have had time to close
@@ -1504,19 +1523,29 @@ package emt_top_runs_pkg;
             command_readout(LINK_N, 0);
           end
 
-          // five runs on n and an overflowing e region set the run-table and overflow flags
+          // One run past the limit on n (ten runs) and on w (four), and an overflowing e region, set the
+          // run-table and overflow flags.
           3: begin
             make_local(30, 0, 5, 2);
             command_begin(LINK_W);
             load_home(LINK_W, work_home, work_home_cell, 64);
-            for (int r = 0; r < 5; r++) begin
+            for (int r = 0; r < 11; r++) begin
               records.delete();
               cells.delete();
               for (int k = 0; k < 3; k++) begin
                 records.push_back(random_record(-HALF, HALF - 1, -HALF, -HALF + CUTOFF, -32768 + 4096 * 5, -32768 + 4096 * 6));
                 cells.push_back(5);
               end
-              load_halo(LINK_N, records, cells, REGION_HOME, 40 * r, 0, 0, 8);
+              load_halo(LINK_N, records, cells, REGION_HOME, 20 * r, 0, 0, 8);
+            end
+            for (int r = 0; r < 5; r++) begin
+              records.delete();
+              cells.delete();
+              for (int k = 0; k < 3; k++) begin
+                records.push_back(random_record(HALF - 1 - CUTOFF, HALF - 1, -HALF, HALF - 1, -32768 + 4096 * 5, -32768 + 4096 * 6));
+                cells.push_back(5);
+              end
+              load_halo(LINK_W, records, cells, REGION_HOME, 40 * r, 0, 0, 8);
             end
             records.delete();
             cells.delete();
@@ -1529,8 +1558,9 @@ package emt_top_runs_pkg;
             command_send(LINK_W, 4'b0101, 5'b00001, 0);
             make_all_sums(16);
             command_start(LINK_W, 0, cycles);
-            assert (model.flag_overflow && model.flag_run_full)
-            else bench_error("timestep 3 does not set both flags");
+            assert (model.flag_overflow && model.flag_run_full && model.halo[LINK_N].runs.size() == 10 &&
+                    model.halo[LINK_W].runs.size() == 4)
+            else bench_error("timestep 3 does not fill the run tables of n and w and set both flags");
           end
 
           // a full home region across empty cells, several runs per region, records sent with hop count 2
@@ -1704,11 +1734,15 @@ package emt_top_runs_pkg;
       expect_outbox();
       wait_quiet(100000, "compute with a waiting configuration");
 
-      // the packet fills the receive buffer and waits there, so its ninth flit can only follow done
+      // The packet fills the waiting queue and then the receive buffer, so its 17th flit can only follow
+      // done, while the eight before it were taken during compute.
       done = link[LINK_W].last_of_type[TYPE_DONE];
-      assert (waiting.flit_cycle[8] > done.flit_cycle[0])
-      else bench_error($sformatf("configuration taken during compute: flit 8 at cycle %0d, done at %0d",
-                                 waiting.flit_cycle[8], done.flit_cycle[0]));
+      assert (waiting.flit_cycle[16] > done.flit_cycle[0])
+      else bench_error($sformatf("configuration taken during compute: flit 16 at cycle %0d, done at %0d",
+                                 waiting.flit_cycle[16], done.flit_cycle[0]));
+      assert (waiting.flit_cycle[15] < done.flit_cycle[0])
+      else bench_error($sformatf("configuration waiting during compute: flit 15 at cycle %0d, after done at %0d",
+                                 waiting.flit_cycle[15], done.flit_cycle[0]));
       command_readout(LINK_W, 1);
 
       // the next timestep runs with the new configuration
@@ -1764,25 +1798,410 @@ package emt_top_runs_pkg;
       end
     endtask
 
+    // Waits as wait_quiet does, but a run that is not quiet in time is reported, its missing packets are
+    // dropped and the run goes on, so that the checks after it still report.
+    task wait_settled(int limit, string what);
+      int waited;
+      emt_link_agent agent;
+      waited = 0;
+      while (!quiet() && waited < limit) begin
+        tick(1);
+        waited++;
+      end
+      if (!quiet()) begin
+        bench_error($sformatf("%s not finished after %0d cycles", what, limit));
+        report_pending();
+        for (int l = LINK_N; l <= LINK_W; l++) begin
+          agent = link[l];
+          agent.drop_expectations();
+          agent.drop_queue();
+        end
+      end
+    endtask
+
+    // readout whose reply is compared word by word, without stopping the run
+    task readout_compared(int link_code, string what);
+      emt_packet readout;
+      emt_packet expected;
+      emt_packet forces;
+      int differ;
+      int first;
+      readout = make_packet(common_header(TYPE_READOUT, 0, 0));
+      model.readout(link_code, readout);
+      expected = model.outbox[link_code].items[$];
+      expect_outbox();
+      link[link_code].send(readout);
+      wait_settled(5000, what);
+      forces = link[link_code].last_of_type[TYPE_FORCES];
+      if (forces == null || readout.flit_cycle.size() == 0 || forces.flit_cycle[0] < readout.flit_cycle[0]) begin
+        bench_error($sformatf("%s: no forces packet", what));
+        return;
+      end
+      differ = 0;
+      first = -1;
+      foreach (expected.payload[k])
+        if (k < forces.payload.size() && forces.payload[k] !== expected.payload[k]) begin
+          differ++;
+          if (first < 0)
+            first = k;
+        end
+      if (differ > 0 || forces.payload.size() != expected.payload.size())
+        bench_error($sformatf("%s: %0d of %0d home words differ from the model, first word %0d", what, differ,
+                              expected.payload.size(), first));
+    endtask
+
+    // Halo-sum words whose index lies outside the target region are discarded and still count as received.
+    // Home takes indices 0 to 255; a halo region takes 0 to 127 into words 0 to 127 and 128 to 255 into
+    // words 127 down to 0.
+    task sum_index_limits();
+      emt_packet sum;
+      emt_packet start;
+      emt_packet done;
+      emt_packet forces;
+      link_work work;
+      logic [63:0] records[$];
+      int cells[$];
+      int changed;
+      int bases[3] = '{120, 253, 255};
+      int counts[3] = '{10, 6, 300};
+      network_local();
+      configure_all(LINK_N);
+
+      // all 256 home words, and one sum of 300 words from base 255
+      make_local(256, 0, 0, 16);
+      command_begin(LINK_E);
+      load_home(LINK_E, work_home, work_home_cell, 64);
+      wait_taken(20000, "home loads");
+      sum = make_packet(halo_sum_header(0, 0, REGION_HOME, 255, 300));
+      for (int k = 0; k < 300; k++)
+        sum.payload.push_back(random_force());
+      deliver(LINK_S, sum);
+      wait_taken(5000, "halo sum from home base 255");
+      readout_compared(LINK_E, "readout after a home sum of 300 words from base 255");
+      forces = link[LINK_E].last_of_type[TYPE_FORCES];
+      changed = 0;
+      foreach (forces.payload[k])
+        if (k != 255 && forces.payload[k] != '0)
+          changed++;
+      assert (changed == 0 && forces.payload.size() == 256 && forces.payload[255] == {1'b0, sum.payload[0][62:0]})
+      else bench_error($sformatf("home sum of 300 words from base 255 changed %0d words other than 255", changed));
+
+      // Region w holds a run in each stack. The 316 words that n returns for our 158 records, sent with hop
+      // count 1, all aim at region w, and 302 of them lie beyond index 255.
+      make_local(158, 30, 2, 6);
+      command_begin(LINK_N);
+      load_home(LINK_N, work_home, work_home_cell, 64);
+      records = side[LINK_W].halo;
+      cells = side[LINK_W].halo_cell;
+      load_halo(LINK_W, records[0:19], cells[0:19], REGION_HOME, 0, 0, 0, 64);
+      load_halo(LINK_W, records[20:29], cells[20:29], REGION_HOME, 50, 0, 1, 64);
+      wait_taken(5000, "loads of region w");
+      command_send(LINK_N, 4'b0001, 5'b00001, 1);
+      work = side[LINK_N];
+      work.neighbor_packets.delete();
+      for (int p = 0; p < 3; p++) begin
+        sum = make_packet(halo_sum_header(0, 0, LINK_W, bases[p], counts[p]));
+        for (int k = 0; k < counts[p]; k++)
+          sum.payload.push_back(random_force());
+        add_sum(LINK_N, sum);
+      end
+      assert (model.sums_received[LINK_N] == model.sums_expected[LINK_N])
+      else bench_error("region w sums do not match the count expected on n");
+      launch_start(LINK_N, 0, start);
+      wait_settled(30000, "timestep whose halo sums lie partly outside region w");
+      done = link[LINK_N].last_of_type[TYPE_DONE];
+      assert (done != null && done.flit_cycle[0] > start.flit_cycle[0])
+      else bench_error("no done after halo sums with words outside region w");
+      if (done != null && done.flit_cycle[0] > start.flit_cycle[0])
+        $display("cycle %0d: done after %0d cycles with 302 of 316 halo-sum words outside region w", bench_cycle,
+                 done.flit_cycle[0] - start.flit_cycle[0]);
+      readout_compared(LINK_N, "readout after halo sums with words outside region w");
+    endtask
+
+    // Two records of one cell from step 4 with h = 1, from the neighbor itself (hop count 1 on arrival) or
+    // from the copy beyond it (hop count 0, return distance 1)
+    function emt_packet exchange_packet(int far, int cell_index);
+      emt_packet packet;
+      packet = make_packet(node_header(1 - far, 1, 0, REGION_HOME, cell_index, 2 * cell_index, 2));
+      for (int k = 0; k < 2; k++)
+        packet.payload.push_back(random_record(-HALF, HALF - 1, -HALF, HALF - 1, -32768 + 4096 * cell_index,
+                                               -32768 + 4096 * cell_index + 4095));
+      return packet;
+    endfunction
+
+    // A neighbor copy of the schedule with record hop count 1: 16 home records in cells 0 to 7, and in its
+    // e and w regions 8 records of its own neighbor and then 8 of the copy beyond, in cells 0 to 3.
+    function emt_macro_model schedule_copy();
+      emt_macro_model copy;
+      emt_packet packet;
+      copy = new();
+      copy.cfg = model.cfg.copy();
+      for (int c = 0; c < 8; c++)
+        for (int k = 0; k < 2; k++) begin
+          copy.home_record.push_back(random_record(-HALF, HALF - 1, -HALF, HALF - 1, -32768 + 4096 * c,
+                                                   -32768 + 4096 * c + 4095));
+          copy.home_cell.push_back(c);
+        end
+      for (int l = LINK_E; l <= LINK_W; l += 2)
+        for (int far = 0; far < 2; far++)
+          for (int c = 0; c < 4; c++)
+            void'(copy.receive(l, exchange_packet(far, c)));
+      return copy;
+    endfunction
+
+    // Step 5 of the schedule with h = 1 as it reaches us on one link: the near copy's own home, e and w
+    // packets (hop count 1), and the far copy's, which the near copy stored and relayed (hop count 0). The
+    // near copy's transmitter interleaves them at packet boundaries, here in a random order.
+    function void schedule_arrivals(int link_code, ref emt_packet packets[$]);
+      emt_macro_model near;
+      emt_macro_model far;
+      emt_packet own[$];
+      emt_packet relayed[$];
+      emt_packet command;
+      int toward;
+      toward = opposite_link(link_code);
+      near = schedule_copy();
+      far = schedule_copy();
+      command = make_packet(send_header(0, 0, 4'b0101, 5'b10101, 1));
+      far.send(command);
+      while (far.outbox[toward].size() > 0)
+        relayed.push_back(near.receive(link_code, far.outbox[toward].pop()));
+      near.send(command);
+      while (near.outbox[toward].size() > 0)
+        own.push_back(near.outbox[toward].pop());
+      packets.delete();
+      while (own.size() > 0 || relayed.size() > 0) begin
+        if (relayed.size() == 0 || (own.size() > 0 && rng.chance(50)))
+          packets.push_back(own.pop_front());
+        else
+          packets.push_back(relayed.pop_front());
+      end
+    endfunction
+
+    // The timestep schedule with record hop count 1. Regions n and s take five runs in each stack, from the
+    // neighbor's own packets and the relayed ones of the copy beyond it, interleaved. Our own send on n runs
+    // while the packets from s pass through to n, and a model of the north neighbor must store the 112
+    // records that leave on n, in their order.
+    task schedule_hop1();
+      emt_macro_model north;
+      emt_packet packets[$];
+      emt_packet command;
+      emt_packet start;
+      emt_packet done;
+      emt_packet packet;
+      emt_link_agent agent;
+      emt_packet last_sum[5];
+      link_work work;
+      int stored;
+      clear_workload();
+      for (int c = 0; c < 16; c++)
+        for (int k = 0; k < 2; k++) begin
+          work_home.push_back(random_record(-HALF, HALF - 1, -HALF, HALF - 1, -32768 + 4096 * c, -32768 + 4096 * c + 4095));
+          work_home_cell.push_back(c);
+        end
+      command_begin(LINK_W);
+      load_home(LINK_W, work_home, work_home_cell, 64);
+      wait_taken(5000, "home loads");
+
+      // step 4: home on e and w, while e and w bring their neighbor's and the copy beyond's records
+      command = make_packet(send_header(0, 0, 4'b1010, 5'b00001, 1));
+      model.send(command);
+      keep_neighbor_packets();
+      expect_outbox();
+      link[LINK_W].send(command);
+      for (int l = LINK_E; l <= LINK_W; l += 2)
+        for (int far = 0; far < 2; far++)
+          for (int c = 0; c < 4; c++)
+            deliver(l, exchange_packet(far, c));
+      wait_settled(20000, "step 4 with record hop count 1");
+      wait_taken(5000, "records of step 4");
+
+      // step 5: home, e and w on n and s, while n and s bring their step 5
+      command = make_packet(send_header(0, 0, 4'b0101, 5'b10101, 1));
+      model.send(command);
+      keep_neighbor_packets();
+      expect_outbox();
+      agent = link[LINK_N];
+      agent.received.delete();
+      agent.keep_received = 1;
+      link[LINK_W].send(command);
+      for (int l = LINK_N; l <= LINK_S; l += 2) begin
+        schedule_arrivals(l, packets);
+        foreach (packets[p])
+          deliver(l, packets[p]);
+      end
+      wait_settled(20000, "step 5 with record hop count 1");
+      wait_taken(5000, "records of step 5");
+      agent.keep_received = 0;
+      assert (model.halo[LINK_N].runs.size() == 10 && model.halo[LINK_S].runs.size() == 10 &&
+              model.halo[LINK_E].runs.size() == 2 && model.halo[LINK_W].runs.size() == 2 &&
+              !model.flag_run_full && !model.flag_overflow)
+      else bench_error("schedule with hop count 1 does not give ten runs on n and s and two on e and w");
+
+      // what leaves on n, in its order, is stored whole by the north neighbor
+      north = new();
+      north.cfg = model.cfg.copy();
+      stored = 0;
+      foreach (agent.received[p]) begin
+        packet = agent.received[p];
+        if (header_type(packet.header) == TYPE_NODE) begin
+          void'(north.receive(LINK_S, packet));
+          stored += packet.payload.size();
+        end
+      end
+      assert (stored == 64 + 48 && north.halo[LINK_S].records.size() == stored && !north.flag_run_full &&
+              !north.flag_overflow)
+      else bench_error($sformatf("north neighbor stores %0d of the %0d records that left on n (run-table flag %0b)",
+                                 north.halo[LINK_S].records.size(), stored, north.flag_run_full));
+
+      // every neighbor returns a sum for every record from each copy that stored it
+      make_all_sums(8);
+      for (int l = LINK_N; l <= LINK_W; l++) begin
+        work = side[l];
+        last_sum[l] = work.pending_sums[$];
+      end
+      launch_start(LINK_W, 0, start);
+      wait_settled(40000, "timestep with record hop count 1");
+      done = link[LINK_W].last_of_type[TYPE_DONE];
+      assert (done != null && done.flit_cycle[0] > start.flit_cycle[0] && done.header[50:49] == 2'b00)
+      else bench_error((done == null || done.flit_cycle[0] < start.flit_cycle[0]) ?
+                       "no done in the timestep with record hop count 1" :
+                       $sformatf("done of the timestep with record hop count 1 has overflow %0b, run-table %0b",
+                                 done.header[49], done.header[50]));
+      if (done != null && done.flit_cycle[0] > start.flit_cycle[0])
+        $display("cycle %0d: hop count 1: done after %0d cycles, runs n %0d s %0d e %0d w %0d, %0d records on n",
+                 bench_cycle, done.flit_cycle[0] - start.flit_cycle[0], model.halo[LINK_N].runs.size(),
+                 model.halo[LINK_S].runs.size(), model.halo[LINK_E].runs.size(), model.halo[LINK_W].runs.size(),
+                 stored);
+      for (int l = LINK_N; l <= LINK_W; l++)
+        assert (done == null || last_sum[l].flit_cycle.size() == 0 || done.flit_cycle[0] > last_sum[l].flit_cycle[$])
+        else bench_error($sformatf("done of the timestep with record hop count 1 before the last halo sum on %s",
+                                   link_name(l)));
+      readout_compared(LINK_W, "readout after the timestep with record hop count 1");
+    endtask
+
+    // Halo sums behind packets that wait for the macro to become idle. Each waiting packet is at most eight
+    // flits, as the chip's schedule allows, and the sums behind it are needed before done.
+    task sums_behind_waiting_packets();
+      emt_packet start;
+      emt_packet readout;
+      emt_packet done;
+      emt_packet forces;
+      emt_packet packet;
+      emt_packet waiting[5];
+      emt_packet first_sum;
+      emt_packet last_sum[5];
+      link_work work;
+      int errors;
+
+      // the case of a readout on w at t + 30, with w's sums from t + 50
+      errors = bench_errors;
+      make_local(96, 50, 3, 4);
+      command_begin(LINK_N);
+      load_workload(LINK_N);
+      wait_taken(20000, "loads");
+      command_send(LINK_N, 4'b1111, 5'b10101, 0);
+      make_all_sums(8);
+      for (int l = LINK_N; l <= LINK_S; l++) begin
+        work = side[l];
+        foreach (work.pending_sums[k])
+          link[l].send(work.pending_sums[k]);
+        work.pending_sums.delete();
+      end
+      wait_taken(5000, "halo sums of n, e and s");
+      readout = make_packet(common_header(TYPE_READOUT, 0, 0));
+      add_compute_packet(LINK_W, readout, 30);
+      sum_delay[LINK_W] = 50;
+      first_sum = side[LINK_W].pending_sums[0];
+      last_sum[LINK_W] = side[LINK_W].pending_sums[$];
+      launch_start(LINK_E, 0, start);
+      clear_delays();
+      model.readout(LINK_W, readout);
+      expect_outbox();
+      wait_settled(60000, "timestep with a readout ahead of the halo sums on w");
+      done = link[LINK_E].last_of_type[TYPE_DONE];
+      forces = link[LINK_W].last_of_type[TYPE_FORCES];
+      assert (done != null && done.flit_cycle[0] > start.flit_cycle[0] && last_sum[LINK_W].flit_cycle.size() > 0 &&
+              done.flit_cycle[0] > last_sum[LINK_W].flit_cycle[$])
+      else bench_error("no done on e after the halo sums that followed the waiting readout on w");
+      assert (forces != null && done != null && readout.flit_cycle.size() > 0 &&
+              forces.flit_cycle[0] > readout.flit_cycle[0] && forces.flit_cycle[0] > done.flit_cycle[0])
+      else bench_error("no forces packet on w after done for the waiting readout");
+      if (readout.flit_cycle.size() > 0 && first_sum.flit_cycle.size() > 0)
+        $display("readout on w at start + %0d, halo sums on w from start + %0d", readout.flit_cycle[0] -
+                 start.flit_cycle[0], first_sum.flit_cycle[0] - start.flit_cycle[0]);
+
+      // a stuck macro cannot take the next timestep
+      if (bench_errors != errors)
+        return;
+
+      // A configuration packet on n, a home node packet on s and a halo node packet on e, each ahead of its
+      // link's halo sums. All three take effect after done.
+      make_local(64, 20, 5, 3);
+      command_begin(LINK_W);
+      load_workload(LINK_W);
+      wait_taken(20000, "loads");
+      command_send(LINK_W, 4'b1111, 5'b00001, 0);
+      make_all_sums(8);
+      waiting[LINK_N] = make_packet(config_header(0, 0, 58, 7));
+      for (int k = 58; k < 65; k++)
+        waiting[LINK_N].payload.push_back(network[k]);
+      waiting[LINK_S] = make_packet(node_header(0, 0, 1, REGION_HOME, 7, 64, 5));
+      waiting[LINK_E] = make_packet(node_header(0, 0, 0, REGION_HOME, 7, 100, 4));
+      for (int k = 0; k < 5; k++)
+        waiting[LINK_S].payload.push_back(random_record(-HALF, HALF - 1, -HALF, HALF - 1, 0, 4095));
+      for (int k = 0; k < 4; k++)
+        waiting[LINK_E].payload.push_back(random_record(-HALF, HALF - 1, -HALF, HALF - 1, 0, 4095));
+      for (int l = LINK_N; l <= LINK_S; l++) begin
+        add_compute_packet(l, waiting[l], 20);
+        sum_delay[l] = 50;
+        last_sum[l] = side[l].pending_sums[$];
+      end
+      launch_start(LINK_W, 0, start);
+      clear_delays();
+      wait_settled(60000, "timestep with waiting packets ahead of the halo sums on n, e and s");
+      done = link[LINK_W].last_of_type[TYPE_DONE];
+      for (int l = LINK_N; l <= LINK_S; l++) begin
+        assert (done != null && done.flit_cycle[0] > start.flit_cycle[0] && last_sum[l].flit_cycle.size() > 0 &&
+                done.flit_cycle[0] > last_sum[l].flit_cycle[$])
+        else bench_error($sformatf("no done after the halo sums behind a waiting packet on %s", link_name(l)));
+      end
+
+      // The waiting packets free their credits as they enter the waiting queue, so the links cannot show
+      // when they are taken. We give them time before the readout, which could otherwise pass them.
+      tick(200);
+      if (bench_errors == errors)
+        command_readout(LINK_W, 0);
+    endtask
+
     task run();
       tick(8);
       bench_reset_n = 1;
       tick(4);
       case (test_name)
-        "dense": run_dense(0);
+        "dense": run_dense_rate();
         "sparse": run_sparse();
-        "same_particle": run_same_particle();
-        "boundary": run_boundary();
+        "same_particle": begin
+          run_same_particle();
+          sum_index_limits();
+        end
+        "boundary": begin
+          run_boundary();
+          schedule_hop1();
+        end
         "relay": run_relay();
         "credit": run_credit();
         "reset": run_reset();
         "idle": run_idle();
         "timesteps": run_timesteps();
         "config": run_config();
-        "done_wait": run_done_wait();
+        "done_wait": begin
+          run_done_wait();
+          sums_behind_waiting_packets();
+        end
         "workload": begin
           rng = new(64'd99);
-          run_dense(1);
+          run_power_workload();
         end
         default: bench_error($sformatf("unknown run %s", test_name));
       endcase

@@ -261,7 +261,9 @@ module emt_top_tb;
     runs.link[LINK_S] = u_link_s.agent;
     runs.link[LINK_W] = u_link_w.agent;
     case (test_name)
-      "dense", "workload": watchdog_cycles = 200000;
+      "dense": watchdog_cycles = 300000;
+      "workload": watchdog_cycles = 200000;
+      "same_particle", "boundary", "done_wait": watchdog_cycles = 160000;
       "sparse", "timesteps": watchdog_cycles = 120000;
       default: watchdog_cycles = 80000;
     endcase
