@@ -22,6 +22,14 @@ mutants:
 	  signoff run signoff/$$level.toml -j $(JOBS) --only mutants --out build/signoff/$$level.mutants; \
 	done
 
+# Only buffers between every link pin and its register, in the top synthesized to generic gates with the kit's
+# register types, after the check's own small cases (about a minute)
+LINK_PORTS_BUILD ?= build/link_ports
+.PHONY: link-ports
+link-ports:
+	tests/cases/link_ports/run_cases.sh $(LINK_PORTS_BUILD)/cases
+	scripts/link_ports/check_ports.sh $(LINK_PORTS_BUILD)
+
 # Murphi models of the link protocol and the scatter-add pipeline (outside CI)
 model:
 	scripts/run_models.sh

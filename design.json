@@ -43,7 +43,8 @@
     "rtl/top/emt_sequencer.sv",
     "rtl/top/emt_top.sv",
     "rtl/top/emt_transmit_mux.sv",
-    "rtl/top/emt_unit_gate.sv"
+    "rtl/top/emt_unit_gate.sv",
+    "rtl/top/emt_waiting_queue.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# CI: sign-off function checks and coverage on both levels, proofs, the tile flow through global placement, early checks
+# CI: sign-off function checks and coverage on both levels, proofs, link port structure, the tile flow through global
+# placement, early checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -42,6 +43,7 @@ for level in emt_tile emt_top; do
   step "$level function" verdict "signoff/$level.toml" -j 4 --only lock,design,bench,coverage,mutants --out "build/signoff/$level.ci"
 done
 step "region tables proof" make proofs
+step "link ports of the synthesized top" make link-ports
 step "2 x 2 array bench" make array-bench
 step "abutment check on its own cases" tests/cases/array/run_cases.sh build/abutment/cases
 step "tile flow to global placement, early checks" make -f flow/Makefile ci

@@ -105,32 +105,77 @@ proc ::upstream {iterm} {
   return NULL
 }
 
-# The register behind a link pin: forward from an input through single-output cells, back from an output
-# A routed input can pass a chain of a dozen hold buffers before its register (the n and s inputs of run 027).
+# The register behind a link pin, reached through buffers alone: forward from an input to the D of exactly one
+# scan flop, back from an output to a scan flop's QN. Returns the register and an empty reason, or no register and
+# the first other cell on the way. A routed input can pass a chain of a dozen hold buffers (run 027).
 proc ::link_register {bterm} {
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set nets [list [$bterm getNet]]
-  for {set level 0} {$level < 32 && [llength $nets]} {incr level} {
-    set next {}
-    foreach net $nets {
+  if {[$bterm getIoType] eq "INPUT"} {
+    set registers {}
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
       foreach iterm [$net getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        if {![$iterm isInputSignal]} {
           continue
         }
         set inst [$iterm getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-          return $inst
-        }
-        foreach other [$inst getITerms] {
-          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL" && ![$other isSpecial]} {
-            lappend next [$other getNet]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+              lappend nets [$other getNet]
+            }
           }
+        } elseif {[string match SDFH* $master] && $pin eq "D"} {
+          lappend registers $inst
+        } else {
+          return [list "" "[$inst getName] ($master) pin $pin"]
         }
       }
     }
-    set nets $next
+    if {[llength $registers] != 1} {
+      return [list "" "[llength $registers] registers"]
+    }
+    return [list [lindex $registers 0] ""]
   }
-  return ""
+
+  # The scan flop has only QN, so an output register holds the complement and needs no inverter.
+  set net [$bterm getNet]
+  for {set level 0} {$level < 32} {incr level} {
+    set driver NULL
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list "" "no driver"]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "QN"} {
+      return [list $inst ""]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return [list "" "[$inst getName] ($master) pin $pin"]
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return [list "" "more than 32 buffers"]
 }
 
 proc ::is_iterm {object} {
@@ -421,8 +466,8 @@ if {$design eq "emt_tile"} {
   ::verdict link-pairs [expr {[llength $unmatched] == 0 && $pairs > 0}] \
     [expr {[llength $unmatched] ? "[llength $unmatched] pairs, first [lrange $unmatched 0 3]" : "$pairs pins opposite their partners"}]
 
-  # Each link pin's register, reached through buffers, inverters and the reset gate, stands near the pin, or for
-  # e and w near the spine's edge
+  # Each link pin's register, reached through buffers alone, stands near the pin, or for e and w near the spine's
+  # edge
   set column_depth {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "emt_tile"} {
@@ -433,15 +478,16 @@ if {$design eq "emt_tile"} {
     }
   }
   set far {}
+  set gated {}
   set reach {}
   foreach name [dict keys $places] {
     if {![string match link_* $name]} {
       continue
     }
     set bterm [$block findBTerm $name]
-    set register [::link_register $bterm]
+    lassign [::link_register $bterm] register reason
     if {$register eq ""} {
-      lappend far "$name reaches no register"
+      lappend gated "$name: $reason"
       continue
     }
     lassign [dict get $places $name] edge x y
@@ -462,6 +508,8 @@ if {$design eq "emt_tile"} {
     [format "farthest register n %.1f, e %.1f, s %.1f, w %.1f um (e and w past the tile column), limit %.0f um%s" \
       {*}[lmap side {n e s w} {expr {[dict exists $reach $side] ? [dict get $reach $side] : -1}}] $link_register_reach \
       [expr {[llength $far] ? ", [llength $far] pins beyond it, first [lrange $far 0 2]" : ""}]]
+  ::verdict link-paths [expr {[llength $gated] == 0}] \
+    [expr {[llength $gated] ? "[llength $gated] link pins with other cells than buffers before their register, first [lrange $gated 0 2]" : "only buffers between every link pin and its register"}]
 }
 
 # Scan: only scan flops, every test enable on scan_en, and the chains whole

@@ -16,6 +16,11 @@ package emt_pkg;
   parameter int ID_BITS = 10;
   parameter int RESULT_CREDITS = 8;
 
+  // halo runs: slots per region, and the limits of regions n, s and e, w
+  parameter int HALO_RUNS = 10;
+  parameter int NORTH_SOUTH_RUNS = 10;
+  parameter int EAST_WEST_RUNS = 4;
+
   // sentinel for a coordinate that left the Q4.12 range
   parameter logic [15:0] COORD_INVALID = 16'h8000;
 

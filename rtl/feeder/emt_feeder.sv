@@ -6,45 +6,48 @@
 // regions take turns word by word. Group windows and halo ranges are found one
 // group ahead of the stream, and read data passes a small skid queue so that
 // hold never loses or repeats a word.
-module emt_feeder (
-  input  logic                       clk,
-  input  logic                       rst_n,
+module emt_feeder
+  import emt_pkg::HALO_RUNS;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
 
   // walk control
-  input  logic                       start,
-  output logic                       walking,
+  input  logic                                  start,
+  output logic                                  walking,
 
   // cell tables
-  input  logic [8:0]                 home_count,
-  input  logic [15:0][8:0]           home_cell_end,
-  input  logic [3:0][3:0]            run_valid,
-  input  logic [3:0][3:0][6:0]       run_first,
-  input  logic [3:0][3:0][15:0][7:0] run_cell_end,
+  input  logic [8:0]                            home_count,
+  input  logic [15:0][8:0]                      home_cell_end,
+  input  logic [3:0][HALO_RUNS-1:0]             run_valid,
+  input  logic [3:0][HALO_RUNS-1:0]             run_stack,
+  input  logic [3:0][HALO_RUNS-1:0][6:0]        run_first,
+  input  logic [3:0][HALO_RUNS-1:0][15:0][7:0]  run_cell_end,
 
   // position memory reads
-  output logic                       home_read_enable,
-  output logic [7:0]                 home_read_address,
-  input  logic [63:0]                home_read_data,
-  output logic                       ne_read_enable,
-  output logic [7:0]                 ne_read_address,
-  input  logic [63:0]                ne_read_data,
-  output logic                       sw_read_enable,
-  output logic [7:0]                 sw_read_address,
-  input  logic [63:0]                sw_read_data,
+  output logic                                  home_read_enable,
+  output logic [7:0]                            home_read_address,
+  input  logic [63:0]                           home_read_data,
+  output logic                                  ne_read_enable,
+  output logic [7:0]                            ne_read_address,
+  input  logic [63:0]                           ne_read_data,
+  output logic                                  sw_read_enable,
+  output logic [7:0]                            sw_read_address,
+  input  logic [63:0]                           sw_read_data,
 
   // broadcast
-  output logic                       feed_valid,
-  output logic [1:0]                 feed_kind,
-  output logic [7:0]                 feed_capture,
-  output logic [9:0]                 feed_index,
-  output logic [63:0]                feed_data,
-  input  logic                       feed_hold,
+  output logic                                  feed_valid,
+  output logic [1:0]                            feed_kind,
+  output logic [7:0]                            feed_capture,
+  output logic [9:0]                            feed_index,
+  output logic [63:0]                           feed_data,
+  input  logic                                  feed_hold,
 
   // configuration words
-  input  logic                       config_valid,
-  input  logic [5:0]                 config_address,
-  input  logic [63:0]                config_data,
-  output logic                       config_ready
+  input  logic                                  config_valid,
+  input  logic [5:0]                            config_address,
+  input  logic [63:0]                           config_data,
+  output logic                                  config_ready
 );
 
   logic       start_walk;
@@ -67,6 +70,7 @@ module emt_feeder (
   // halo ranges, one pending run per region
   logic            next_ready;
   logic [3:0]      region_any;
+  logic [3:0]      region_stack;
   logic [3:0][7:0] region_start;
   logic [3:0][7:0] region_span;
   logic [3:0]      region_take;
@@ -124,6 +128,7 @@ module emt_feeder (
     .rst_n             (rst_n),
     .start             (start_walk),
     .run_valid         (run_valid),
+    .run_stack         (run_stack),
     .run_first         (run_first),
     .run_cell_end      (run_cell_end),
     .window_cells_valid (window_cells_valid),
@@ -133,6 +138,7 @@ module emt_feeder (
     .group_advance     (group_advance),
     .next_ready        (next_ready),
     .region_any        (region_any),
+    .region_stack      (region_stack),
     .region_start      (region_start),
     .region_span       (region_span)
   );
@@ -154,6 +160,7 @@ module emt_feeder (
     .window_take       (window_take),
     .next_ready        (next_ready),
     .region_any        (region_any),
+    .region_stack      (region_stack),
     .region_start      (region_start),
     .region_span       (region_span),
     .region_take       (region_take),

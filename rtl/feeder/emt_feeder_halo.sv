@@ -1,28 +1,35 @@
 // Halo run ranges of the next feeder group
 //
 // Once the stream has taken every halo range of its group, the next group's
-// window is looked up in all sixteen run tables at once: one cycle reads the
-// column before the window for the range starts, the next reads the window's
-// last column for the range ends, and a third turns each end into a span and
-// marks the runs with a record in the window as pending. Each region offers
-// its lowest pending run to its own stream lane, and the stream skips all
-// other runs at no cost.
-module emt_feeder_halo (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       start,
-  input  logic [3:0][3:0]            run_valid,
-  input  logic [3:0][3:0][6:0]       run_first,
-  input  logic [3:0][3:0][15:0][7:0] run_cell_end,
-  input  logic                       window_cells_valid,
-  input  logic [3:0]                 window_first_cell,
-  input  logic [3:0]                 window_last_cell,
-  input  logic [3:0]                 region_take,
-  input  logic                       group_advance,
-  output logic                       next_ready,
-  output logic [3:0]                 region_any,
-  output logic [3:0][7:0]            region_start,
-  output logic [3:0][7:0]            region_span
+// window is looked up in all run tables at once (ten runs in regions n and s,
+// four in e and w): one cycle reads the column before the window for the
+// range starts, the next reads the window's last column for the range ends,
+// and a third turns each end into a span and marks the runs with a record in
+// the window as pending. Each region offers its lowest pending run to its own
+// stream lane, and the stream skips all other runs at no cost. Ranges count
+// records within the run's stack, and the lane maps them to memory words.
+module emt_feeder_halo
+  import emt_pkg::HALO_RUNS;
+  import emt_pkg::NORTH_SOUTH_RUNS;
+  import emt_pkg::EAST_WEST_RUNS;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   start,
+  input  logic [3:0][HALO_RUNS-1:0]              run_valid,
+  input  logic [3:0][HALO_RUNS-1:0]              run_stack,
+  input  logic [3:0][HALO_RUNS-1:0][6:0]         run_first,
+  input  logic [3:0][HALO_RUNS-1:0][15:0][7:0]   run_cell_end,
+  input  logic                                   window_cells_valid,
+  input  logic [3:0]                             window_first_cell,
+  input  logic [3:0]                             window_last_cell,
+  input  logic [3:0]                             region_take,
+  input  logic                                   group_advance,
+  output logic                                   next_ready,
+  output logic [3:0]                             region_any,
+  output logic [3:0]                             region_stack,
+  output logic [3:0][7:0]                        region_start,
+  output logic [3:0][7:0]                        region_span
 );
 
   typedef enum logic [1:0] {
@@ -32,27 +39,34 @@ module emt_feeder_halo (
     LOOKUP_CHECK
   } lookup_state_t;
 
-  lookup_state_t          state;
-  logic                   lookup_begin;
-  logic [15:0]            valid_flat;
-  logic [15:0][6:0]       first_flat;
-  logic [15:0][15:0][7:0] table_flat;
-  logic [15:0]            column;
-  logic                   column_first;
-  logic [15:0][7:0]       column_end;
-  logic [15:0][7:0]       run_start;
-  logic [15:0][7:0]       run_span;
-  logic [15:0]            pending;
-  logic [15:0]            first_run;
-  logic [15:0]            found;
-  logic [15:0]            candidates;
-  logic [15:0]            lowest;
-  logic [15:0]            taken;
+  typedef logic [3:0][HALO_RUNS-1:0] run_set_t;
 
-  // runs numbered 4 * region + run
-  assign valid_flat = run_valid;
-  assign first_flat = run_first;
-  assign table_flat = run_cell_end;
+  // run slots that exist in each region
+  function automatic run_set_t used_runs();
+    run_set_t used;
+    for (int region = 0; region < 4; region++) begin
+      for (int run = 0; run < HALO_RUNS; run++) begin
+        used[region][run] = run < ((region % 2 == 1) ? EAST_WEST_RUNS : NORTH_SOUTH_RUNS);
+      end
+    end
+    return used;
+  endfunction
+
+  localparam run_set_t USED = used_runs();
+
+  lookup_state_t                      state;
+  logic                               lookup_begin;
+  logic [15:0]                        column;
+  logic                               column_first;
+  logic [3:0][HALO_RUNS-1:0][7:0]     column_end;
+  logic [3:0][HALO_RUNS-1:0][7:0]     run_start;
+  logic [3:0][HALO_RUNS-1:0][7:0]     run_span;
+  run_set_t                           pending;
+  run_set_t                           first_run;
+  run_set_t                           found;
+  run_set_t                           candidates;
+  run_set_t                           lowest;
+  run_set_t                           taken;
 
   function automatic logic [7:0] column_entry(input logic [15:0][7:0] cell_end, input logic [15:0] select);
     logic [7:0] entry;
@@ -65,48 +79,58 @@ module emt_feeder_halo (
 
   // One column of every run table. The column is held one-hot, so each
   // select bit drives one AND per table bit rather than a multiplexer level.
-  for (genvar slot = 0; slot < 16; slot++) begin : g_column
-    assign column_end[slot] = column_entry(table_flat[slot], column);
+  for (genvar region = 0; region < 4; region++) begin : g_column
+    for (genvar run = 0; run < HALO_RUNS; run++) begin : g_run
+      assign column_end[region][run] = column_entry(run_cell_end[region][run], column);
+    end
   end
 
   // Runs with a record in the window, and the runs still pending once each
   // region's lowest has been taken. The next lowest of every region is found
   // from registers alone, so a take from the stream only selects it.
   always_comb begin
-    for (int slot = 0; slot < 16; slot++) begin
-      found[slot] = valid_flat[slot] && (run_span[slot] > run_start[slot]);
-    end
-  end
-
-  assign candidates = (state == LOOKUP_CHECK) ? found : (pending & ~first_run);
-
-  always_comb begin
-    lowest = 16'd0;
     for (int region = 0; region < 4; region++) begin
-      for (int run = 3; run >= 0; run--) begin
-        if (candidates[4 * region + run])
-          lowest[4 * region +: 4] = 4'd1 << run;
+      for (int run = 0; run < HALO_RUNS; run++) begin
+        found[region][run] = USED[region][run] && run_valid[region][run]
+                          && (run_span[region][run] > run_start[region][run]);
       end
     end
   end
 
-  // range of each region's lowest pending run
+  assign candidates = ((state == LOOKUP_CHECK) ? found : (pending & ~first_run)) & USED;
+
+  always_comb begin
+    lowest = '0;
+    for (int region = 0; region < 4; region++) begin
+      for (int run = HALO_RUNS - 1; run >= 0; run--) begin
+        if (candidates[region][run])
+          lowest[region] = HALO_RUNS'(1) << run;
+      end
+    end
+  end
+
+  // range and stack of each region's lowest pending run
   always_comb begin
     for (int region = 0; region < 4; region++) begin
       region_start[region] = 8'd0;
       region_span[region] = 8'd0;
-      for (int run = 0; run < 4; run++) begin
-        region_start[region] = region_start[region]
-                             | (run_start[4 * region + run] & {8{first_run[4 * region + run]}});
-        region_span[region] = region_span[region]
-                            | (run_span[4 * region + run] & {8{first_run[4 * region + run]}});
+      region_stack[region] = 1'b0;
+      for (int run = 0; run < HALO_RUNS; run++) begin
+        region_start[region] = region_start[region] | (run_start[region][run] & {8{first_run[region][run]}});
+        region_span[region] = region_span[region] | (run_span[region][run] & {8{first_run[region][run]}});
+        region_stack[region] = region_stack[region] | (run_stack[region][run] && first_run[region][run]);
       end
-      region_any[region] = (pending[4 * region +: 4] != 4'd0);
+      region_any[region] = (pending[region] != '0);
     end
   end
 
-  assign taken = {{4{region_take[3]}}, {4{region_take[2]}}, {4{region_take[1]}}, {4{region_take[0]}}};
-  assign lookup_begin = (state == LOOKUP_IDLE) && window_cells_valid && !next_ready && (pending == 16'd0);
+  always_comb begin
+    for (int region = 0; region < 4; region++) begin
+      taken[region] = {HALO_RUNS{region_take[region]}};
+    end
+  end
+
+  assign lookup_begin = (state == LOOKUP_IDLE) && window_cells_valid && !next_ready && (pending == '0);
 
   // lookup sequence
   always_ff @(posedge clk) begin
@@ -125,8 +149,8 @@ module emt_feeder_halo (
         pending <= candidates;
         first_run <= lowest;
       end else begin
-        pending <= (pending & ~taken) | (candidates & taken);
-        first_run <= (first_run & ~taken) | (lowest & taken);
+        pending <= ((pending & ~taken) | (candidates & taken)) & USED;
+        first_run <= ((first_run & ~taken) | (lowest & taken)) & USED;
       end
       case (state)
         LOOKUP_IDLE:
@@ -159,16 +183,20 @@ module emt_feeder_halo (
     case (state)
       LOOKUP_START: begin
         column <= 16'd1 << window_last_cell;
-        for (int slot = 0; slot < 16; slot++) begin
-          run_start[slot] <= column_first ? {1'b0, first_flat[slot]} : column_end[slot];
+        for (int region = 0; region < 4; region++) begin
+          for (int run = 0; run < HALO_RUNS; run++) begin
+            run_start[region][run] <= column_first ? {1'b0, run_first[region][run]} : column_end[region][run];
+          end
         end
       end
       LOOKUP_END: begin
         run_span <= column_end;
       end
       LOOKUP_CHECK: begin
-        for (int slot = 0; slot < 16; slot++) begin
-          run_span[slot] <= run_span[slot] - run_start[slot] - 8'd1;
+        for (int region = 0; region < 4; region++) begin
+          for (int run = 0; run < HALO_RUNS; run++) begin
+            run_span[region][run] <= run_span[region][run] - run_start[region][run] - 8'd1;
+          end
         end
       end
       default: begin

@@ -32,6 +32,7 @@ module emt_feeder_stream (
   // halo runs, one pending run per region
   input  logic            next_ready,
   input  logic [3:0]      region_any,
+  input  logic [3:0]      region_stack,
   input  logic [3:0][7:0] region_start,
   input  logic [3:0][7:0] region_span,
   output logic [3:0]      region_take,
@@ -78,6 +79,7 @@ module emt_feeder_stream (
   logic [LANES-1:0][7:0]  lane_address;
   logic [LANES-1:0][7:0]  lane_remaining;
   logic [LANES-1:0]       lane_last;
+  logic [3:0]             lane_stack;
   logic                   second_loads;
 
   // streaming group
@@ -219,6 +221,7 @@ module emt_feeder_stream (
 
     always_ff @(posedge clk) begin
       if (region_take[region]) begin
+        lane_stack[region] <= region_stack[region];
         lane_address[region] <= region_start[region];
         lane_remaining[region] <= region_span[region];
         lane_last[region] <= (region_span[region] == 8'd0);
@@ -306,6 +309,12 @@ module emt_feeder_stream (
   logic [9:0] served_index;
   logic [7:0] home_address;
   logic       home_capture;
+  logic [3:0][6:0] halo_word;
+
+  // A halo lane counts records within its run's stack, and stack 1 fills its region's words from the top down.
+  for (genvar region = 0; region < 4; region++) begin : g_halo_word
+    assign halo_word[region] = lane_address[region][6:0] ^ {7{lane_stack[region]}};
+  end
 
   always_comb begin
     home_address = ({8{lane_grant[FIRST_HOME]}} & lane_address[FIRST_HOME])
@@ -313,8 +322,8 @@ module emt_feeder_stream (
     served_address = home_address;
     served_index = {2'b00, home_address};
     for (int region = 0; region < 4; region++) begin
-      served_address = served_address | ({8{lane_grant[region]}} & {1'(region), lane_address[region][6:0]});
-      served_index = served_index | ({10{lane_grant[region]}} & {3'(region) + 3'd2, lane_address[region][6:0]});
+      served_address = served_address | ({8{lane_grant[region]}} & {1'(region), halo_word[region]});
+      served_index = served_index | ({10{lane_grant[region]}} & {3'(region) + 3'd2, halo_word[region]});
     end
   end
 

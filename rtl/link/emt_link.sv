@@ -57,7 +57,8 @@ module emt_link #(
   output logic        live
 );
 
-  // link input registers, never gated
+  // Link input registers, never gated. They have no reset, so that only buffers stand between pin and flop. Every
+  // use is masked by live, which stays low from reset until our ready rises.
   logic        flit_valid;
   logic        flit_head;
   logic [63:0] flit_data;
@@ -65,20 +66,11 @@ module emt_link #(
   logic        peer_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flit_valid <= 1'b0;
-      credit <= 1'b0;
-      peer_ready <= 1'b0;
-    end else begin
-      flit_valid <= in_valid;
-      credit <= in_credit;
-      peer_ready <= in_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    flit_valid <= in_valid;
     flit_head <= in_head;
     flit_data <= in_data;
+    credit <= in_credit;
+    peer_ready <= in_ready;
   end
 
   // Ready rises on the third edge after reset ends. The two cycles low after

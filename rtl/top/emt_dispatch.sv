@@ -1,6 +1,7 @@
 // Packet dispatch for one link's local receive stream.
-// Headers are decoded straight from the link's head flit and taken only when their class may proceed, so a packet
-// that must wait stays in the link buffer. Node records pass a store register on their way to the position memory,
+// Headers are decoded straight from the stream's head flit and taken only when their class may proceed. A packet
+// that waits for a later phase stands in the link's waiting queue, and one that waits only briefly stays at the head
+// of the stream. Node records pass a store register on their way to the position memory,
 // halo-sum words pass a register on their way to the force unit, and command, configuration and home node packets
 // run one at a time under a grant from the command arbiter.
 module emt_dispatch
@@ -61,6 +62,7 @@ module emt_dispatch
   output logic [4:0]  sum_pending_regions,
 
   // status
+  output logic        packet_open,
   output logic        node_in_progress,
   output logic        active,
   output logic        cut,
@@ -78,7 +80,7 @@ module emt_dispatch
   packet_kind_t kind;
   logic [8:0]   remaining;
   logic [2:0]   packet_region;
-  logic [8:0]   next_index;
+  logic [9:0]   next_index;
   logic         sum_loaded;
 
   // header decode
@@ -114,6 +116,7 @@ module emt_dispatch
   logic       record_accept;
   logic       record_ready;
   logic       word_in_range;
+  logic [7:0] word_address;
   logic       word_ready;
   logic       sum_free;
   logic       payload_ready;
@@ -124,8 +127,12 @@ module emt_dispatch
 
   assign block_mask = {3'b000, region_block};
   assign sum_free = !sum_loaded || (sum_valid && sum_ready);
-  assign word_in_range = (packet_region == REGION_HOME) ? !next_index[8]
-                       : (packet_region <= REGION_WEST) && (next_index[8:7] == 2'b00);
+  assign word_in_range = (packet_region <= REGION_WEST) && (next_index[9:8] == 2'b00);
+
+  // A halo region's index x addresses word x below 128 and word 255 - x from 128 on, where its second stack grows
+  // down from the top word.
+  assign word_address = (packet_region == REGION_HOME) ? next_index[7:0]
+                      : {1'b0, next_index[7] ? ~next_index[6:0] : next_index[6:0]};
   assign word_ready = !sum_hold && !(word_in_range && (block_mask[packet_region] || !sum_free));
 
   always_comb begin
@@ -216,7 +223,7 @@ module emt_dispatch
       if (take_header) begin
         remaining <= header_count;
         packet_region <= local_data[15:13];
-        next_index <= {1'b0, local_data[27:20]};
+        next_index <= {2'b00, local_data[27:20]};
       end else if (take_payload) begin
         remaining <= remaining - 1'b1;
         next_index <= next_index + 1'b1;
@@ -272,7 +279,7 @@ module emt_dispatch
     .clk      (clk),
     .scan_en  (scan_en),
     .load     (sum_push),
-    .data_in  ({packet_region, next_index[7:0], local_data[62:0]}),
+    .data_in  ({packet_region, word_address, local_data[62:0]}),
     .data_out ({sum_region, sum_index, sum_force})
   );
 
@@ -289,6 +296,7 @@ module emt_dispatch
   end
 
   // status
+  assign packet_open = in_packet;
   assign node_in_progress = in_packet && ((kind == KIND_NODE_HALO) || (kind == KIND_NODE_HOME));
   assign active = local_valid || in_packet || store_valid || sum_loaded || grant;
   assign cut = cut_now;

@@ -1,9 +1,9 @@
 // Force packet engine for the drain, the readout and the done packet.
 // A drain of one axis takes the runs of one of its two halo regions in order and turns each run into one halo-sum
-// packet on the region's own link, with the run's words read through a read port of the force unit. Two engines
-// drain the two regions of an axis side by side on their own links. A readout sends the home words as one forces
-// packet, and a done packet is a single header. Reads are issued only against free space in the output queue, so
-// any fixed read latency keeps the stream in order.
+// packet on the region's own link, with the run's words read through a read port of the force unit (downward from
+// word 127 for a run of stack 1). Two engines drain the two regions of an axis side by side on their own links. A
+// readout sends the home words as one forces packet, and a done packet is a single header. Reads are issued only
+// against free space in the output queue, so any fixed read latency keeps the stream in order.
 module emt_drain_engine
   import emt_pkg::*;
 #(
@@ -25,12 +25,13 @@ module emt_drain_engine
   input  logic [8:0]            home_count,
 
   // halo runs, [region n e s w][run]
-  input  logic [3:0][3:0]       run_valid,
-  input  logic [3:0][3:0][6:0]  run_first,
-  input  logic [3:0][3:0][2:0]  run_source,
-  input  logic [3:0][3:0][3:0]  run_return,
-  input  logic [3:0][3:0][7:0]  run_base,
-  input  logic [3:0][3:0][7:0]  run_count,
+  input  logic [3:0][HALO_RUNS-1:0]       run_valid,
+  input  logic [3:0][HALO_RUNS-1:0]       run_stack,
+  input  logic [3:0][HALO_RUNS-1:0][6:0]  run_first,
+  input  logic [3:0][HALO_RUNS-1:0][2:0]  run_source,
+  input  logic [3:0][HALO_RUNS-1:0][3:0]  run_return,
+  input  logic [3:0][HALO_RUNS-1:0][7:0]  run_base,
+  input  logic [3:0][HALO_RUNS-1:0][7:0]  run_count,
 
   // force memory read port
   output logic                  read_valid,
@@ -69,8 +70,10 @@ module emt_drain_engine
   state_t     state;
   mode_t      mode;
   logic       east_west;
-  logic [1:0] slot;
-  logic [1:0] packet_slot;
+  logic [3:0] slot;
+  logic [3:0] packet_slot;
+  logic       packet_stack;
+  logic       slots_left;
   logic [7:0] packet_index;
   logic [8:0] packet_remaining;
   logic [8:0] arrivals_remaining;
@@ -82,38 +85,25 @@ module emt_drain_engine
   logic                   read_issue;
   logic                   out_pop;
 
-  // run at the scanned slot of this engine's region
+  // run at the scanned slot of this engine's region; runs are valid from slot 0 on, so the first slot that is not
+  // valid ends the drain
   logic [1:0] slot_region;
-  logic [1:0] slot_run;
+  logic       slot_valid;
   logic       slot_used;
-
-  // runs numbered by region and run, so one index selects a run's fields
-  logic [15:0]      valid_by_run;
-  logic [15:0][6:0] first_by_run;
-  logic [15:0][2:0] source_by_run;
-  logic [15:0][3:0] return_by_run;
-  logic [15:0][7:0] base_by_run;
-  logic [15:0][7:0] count_by_run;
-
-  assign valid_by_run = run_valid;
-  assign first_by_run = run_first;
-  assign source_by_run = run_source;
-  assign return_by_run = run_return;
-  assign base_by_run = run_base;
-  assign count_by_run = run_count;
+  logic       slot_last;
 
   assign slot_region = {SECOND_REGION, east_west};
-  assign slot_run = slot;
-  assign slot_used = valid_by_run[{slot_region, slot_run}] && (count_by_run[{slot_region, slot_run}] != 8'd0);
+  assign slot_valid = run_valid[slot_region][slot];
+  assign slot_used = slot_valid && (run_count[slot_region][slot] != 8'd0);
+  assign slot_last = !slot_valid
+                  || (slot == (east_west ? 4'(EAST_WEST_RUNS - 1) : 4'(NORTH_SOUTH_RUNS - 1)));
 
   // header of the packet being started
   logic [1:0]  packet_region;
-  logic [1:0]  packet_run;
   logic [63:0] header_word;
   logic [1:0]  packet_link;
 
   assign packet_region = {SECOND_REGION, east_west};
-  assign packet_run = packet_slot;
 
   always_comb begin
     header_word = '0;
@@ -121,10 +111,10 @@ module emt_drain_engine
     case (mode)
       MODE_DRAIN: begin
         header_word[3:0] = PKT_HALO_SUM;
-        header_word[7:4] = return_by_run[{packet_region, packet_run}];
-        header_word[15:13] = source_by_run[{packet_region, packet_run}];
-        header_word[27:20] = base_by_run[{packet_region, packet_run}];
-        header_word[36:28] = {1'b0, count_by_run[{packet_region, packet_run}]};
+        header_word[7:4] = run_return[packet_region][packet_slot];
+        header_word[15:13] = run_source[packet_region][packet_slot];
+        header_word[27:20] = run_base[packet_region][packet_slot];
+        header_word[36:28] = {1'b0, run_count[packet_region][packet_slot]};
         packet_link = packet_region;
       end
       MODE_READOUT: begin
@@ -143,7 +133,7 @@ module emt_drain_engine
   assign header_push = (state == STATE_HEADER) && (outstanding == '0) && (credits != '0);
   assign read_valid = (state == STATE_STREAM) && (packet_remaining != 9'd0) && (credits != '0);
   assign read_issue = read_valid && read_ready;
-  assign read_index = packet_index;
+  assign read_index = {packet_index[7], packet_index[6:0] ^ {7{packet_stack}}};
   assign read_region = (mode == MODE_DRAIN) ? 3'({1'b0, packet_region} + 3'd1) : REGION_HOME;
 
   // job sequence
@@ -154,6 +144,8 @@ module emt_drain_engine
       east_west <= 1'b0;
       slot <= '0;
       packet_slot <= '0;
+      packet_stack <= 1'b0;
+      slots_left <= 1'b0;
       packet_index <= '0;
       packet_remaining <= '0;
     end else begin
@@ -167,6 +159,7 @@ module emt_drain_engine
           end else if (start_readout) begin
             state <= STATE_HEADER;
             mode <= MODE_READOUT;
+            packet_stack <= 1'b0;
             packet_index <= '0;
             packet_remaining <= home_count;
           end else if (start_done) begin
@@ -179,11 +172,13 @@ module emt_drain_engine
           if (slot_used) begin
             state <= STATE_HEADER;
             packet_slot <= slot;
-            packet_index <= {1'b0, first_by_run[{slot_region, slot_run}]};
-            packet_remaining <= {1'b0, count_by_run[{slot_region, slot_run}]};
-          end else if (slot == 2'd3) begin
+            packet_stack <= run_stack[slot_region][slot];
+            packet_index <= {1'b0, run_first[slot_region][slot]};
+            packet_remaining <= {1'b0, run_count[slot_region][slot]};
+          end else if (slot_last) begin
             state <= STATE_IDLE;
           end
+          slots_left <= !slot_last;
           slot <= slot + 1'b1;
         end
         STATE_HEADER: begin
@@ -196,7 +191,7 @@ module emt_drain_engine
           if (read_issue) begin
             packet_index <= packet_index + 1'b1;
             packet_remaining <= packet_remaining - 1'b1;
-            if ((packet_remaining == 9'd1) && (mode == MODE_DRAIN) && (slot != 2'd0))
+            if ((packet_remaining == 9'd1) && (mode == MODE_DRAIN) && slots_left)
               state <= STATE_RUN;
             else if (packet_remaining == 9'd1)
               state <= STATE_IDLE;

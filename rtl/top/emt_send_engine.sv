@@ -2,6 +2,7 @@
 // A scanner walks the source regions in the order home, n, e, s, w, every valid run of each and its sixteen cells,
 // one cell per cycle, and queues a packet for every cell that holds records. The streamer turns each packet into a
 // node header and the records read from the position memory, and the same words go to every link of the mask.
+// A halo packet's base is the region's record index of its first record, 128 plus the position for stack 1.
 module emt_send_engine
   import emt_pkg::*;
 (
@@ -17,9 +18,10 @@ module emt_send_engine
 
   // region tables
   input  logic [15:0][8:0]            home_cell_end,
-  input  logic [3:0][3:0]             run_valid,
-  input  logic [3:0][3:0][6:0]        run_first,
-  input  logic [3:0][3:0][15:0][7:0]  run_cell_end,
+  input  logic [3:0][HALO_RUNS-1:0]             run_valid,
+  input  logic [3:0][HALO_RUNS-1:0]             run_stack,
+  input  logic [3:0][HALO_RUNS-1:0][6:0]        run_first,
+  input  logic [3:0][HALO_RUNS-1:0][15:0][7:0]  run_cell_end,
 
   // position memory reads, [home ne sw]
   output logic                        read_valid,
@@ -69,60 +71,65 @@ module emt_send_engine
   // scanner
   scan_state_t scan_state;
   logic [2:0]  scan_region;
-  logic [1:0]  scan_run;
+  logic [3:0]  scan_run;
+  logic        scan_stack;
   logic [3:0]  scan_cell;
   logic [8:0]  scan_start;
 
-  logic [3:0][3:0][7:0] run_end_at_cell;
-  logic [1:0]           halo_region;
-  logic                 run_enabled;
-  logic [8:0]           run_start;
-  logic [8:0]           cell_end;
-  logic                 cell_used;
-  logic                 packet_full;
-  logic                 packet_push;
-  logic                 run_done;
-  logic                 last_run;
-
-  logic [15:0][7:0]     end_by_run;
-  logic [15:0]          valid_by_run;
-  logic [15:0][6:0]     first_by_run;
+  logic [3:0][HALO_RUNS-1:0][7:0] run_end_at_cell;
+  logic [1:0]                     halo_region;
+  logic                           run_enabled;
+  logic                           run_stack_bit;
+  logic [8:0]                     run_start;
+  logic [8:0]                     cell_end;
+  logic                           cell_used;
+  logic                           packet_full;
+  logic                           packet_push;
+  logic                           run_done;
+  logic                           region_skip;
+  logic                           region_last;
+  logic                           last_run;
 
   // end of the scanned cell in every run, then the run being scanned
   for (genvar region = 0; region < 4; region++) begin : gen_region
-    for (genvar run = 0; run < 4; run++) begin : gen_run
+    for (genvar run = 0; run < HALO_RUNS; run++) begin : gen_run
       assign run_end_at_cell[region][run] = run_cell_end[region][run][scan_cell];
     end
   end
 
-  assign end_by_run = run_end_at_cell;
-  assign valid_by_run = run_valid;
-  assign first_by_run = run_first;
   assign halo_region = 2'(scan_region - 3'd1);
 
   always_comb begin
     if (scan_region == REGION_HOME) begin
       run_enabled = source_select[0];
+      run_stack_bit = 1'b0;
       run_start = '0;
       cell_end = home_cell_end[scan_cell];
     end else begin
-      run_enabled = source_select[scan_region] && valid_by_run[{halo_region, scan_run}];
-      run_start = {2'b00, first_by_run[{halo_region, scan_run}]};
-      cell_end = {1'b0, end_by_run[{halo_region, scan_run}]};
+      run_enabled = source_select[scan_region] && run_valid[halo_region][scan_run];
+      run_stack_bit = run_stack[halo_region][scan_run];
+      run_start = {2'b00, run_first[halo_region][scan_run]};
+      cell_end = {1'b0, run_end_at_cell[halo_region][scan_run]};
     end
   end
 
+  // Runs are valid from the first slot on, so a region ends at its first run that is not valid or not selected.
   assign cell_used = (cell_end != scan_start);
   assign packet_push = (scan_state == SCAN_CELL) && cell_used && !packet_full;
   assign run_done = ((scan_state == SCAN_INIT) && !run_enabled)
                  || ((scan_state == SCAN_CELL) && (scan_cell == 4'd15) && !(cell_used && packet_full));
-  assign last_run = (scan_region == REGION_WEST) && (scan_run == 2'd3);
+  assign region_skip = (scan_state == SCAN_INIT) && !run_enabled;
+  assign region_last = (scan_region == REGION_HOME) || region_skip
+                    || (((scan_region == REGION_NORTH) || (scan_region == REGION_SOUTH))
+                        ? (scan_run == 4'(NORTH_SOUTH_RUNS - 1)) : (scan_run == 4'(EAST_WEST_RUNS - 1)));
+  assign last_run = (scan_region == REGION_WEST) && region_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_state <= SCAN_IDLE;
       scan_region <= '0;
       scan_run <= '0;
+      scan_stack <= 1'b0;
       scan_cell <= '0;
       scan_start <= '0;
     end else begin
@@ -136,6 +143,7 @@ module emt_send_engine
         end
         SCAN_INIT: begin
           scan_start <= run_start;
+          scan_stack <= run_stack_bit;
           scan_cell <= '0;
           if (run_enabled)
             scan_state <= SCAN_CELL;
@@ -152,7 +160,7 @@ module emt_send_engine
       if (run_done) begin
         if (last_run) begin
           scan_state <= SCAN_IDLE;
-        end else if ((scan_region == REGION_HOME) || (scan_run == 2'd3)) begin
+        end else if (region_last) begin
           scan_state <= SCAN_INIT;
           scan_region <= scan_region + 1'b1;
           scan_run <= '0;
@@ -169,7 +177,7 @@ module emt_send_engine
   logic [PACKET_BITS-1:0] packet_head;
   logic                   packet_pop;
 
-  // The push waits on the run table's 256-way cell select, so the entries load without gates of their own.
+  // The push waits on the run tables' cell select, so the entries load without gates of their own.
   emt_queue #(
     .WIDTH (PACKET_BITS),
     .DEPTH (2),
@@ -179,7 +187,7 @@ module emt_send_engine
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .push        (packet_push),
-    .push_data   ({scan_region, scan_cell, scan_start[7:0], 9'(cell_end - scan_start)}),
+    .push_data   ({scan_region, scan_cell, scan_stack | scan_start[7], scan_start[6:0], 9'(cell_end - scan_start)}),
     .pop         (packet_pop),
     .head_valid  (packet_valid),
     .head_data   (packet_head),
@@ -216,7 +224,8 @@ module emt_send_engine
     if (stream_region == REGION_HOME)
       read_address = stream_index;
     else
-      read_address = {(stream_region == REGION_EAST) || (stream_region == REGION_WEST), stream_index[6:0]};
+      read_address = {(stream_region == REGION_EAST) || (stream_region == REGION_WEST),
+                      stream_index[6:0] ^ {7{stream_index[7]}}};
   end
 
   always_comb begin

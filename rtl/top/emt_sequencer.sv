@@ -20,6 +20,9 @@ module emt_sequencer
   input  logic [3:0]       command_take,
   input  logic [3:0]       grant,
   output logic [3:0]       takeable,
+  input  logic [3:0]       waiting_command,
+  output logic             command_phase,
+  output logic             node_phase,
   input  logic [3:0]       node_in_progress,
   input  logic [3:0]       config_word_valid,
   output logic             config_word_ready,
@@ -132,9 +135,9 @@ module emt_sequencer
   assign command_valid = |command_take;
   assign command_type = command_header[3:0];
 
-  // Which waiting packet may be taken. A command header stops new node packets from the cycle after it shows, and
-  // it is granted only once that stop is in force, so no node packet can start alongside it. The register keeps
-  // the links' head decode out of each other's ready paths.
+  // Which waiting packet may be taken. A command header stops new node packets from the cycle after it shows at
+  // the head of a dispatch's stream or of a waiting queue, and it is granted only once that stop is in force, so no
+  // node packet can start alongside it. The register keeps the links' head decode out of each other's ready paths.
   logic command_waiting;
   logic command_ok;
 
@@ -142,12 +145,17 @@ module emt_sequencer
     if (!rst_n)
       command_waiting <= 1'b0;
     else
-      command_waiting <= |(serial_request & serial_command);
+      command_waiting <= ((serial_request & serial_command) != 4'd0) || (waiting_command != 4'd0);
   end
 
-  assign command_ok = (state == STATE_IDLE) && command_waiting && (grant == 4'd0) && (node_in_progress == 4'd0);
-  assign node_allowed = ((state == STATE_IDLE) || (state == STATE_CLEAR_SETTLE) || (state == STATE_CLEARING)
-                      || (state == STATE_SENDING)) && !command_waiting;
+  // The phases alone decide whether a packet at a local queue's head goes to its waiting queue. Every other
+  // condition below ends by itself.
+  assign command_phase = (state == STATE_IDLE);
+  assign node_phase = (state == STATE_IDLE) || (state == STATE_CLEAR_SETTLE) || (state == STATE_CLEARING)
+                   || (state == STATE_SENDING);
+
+  assign command_ok = command_phase && command_waiting && (grant == 4'd0) && (node_in_progress == 4'd0);
+  assign node_allowed = node_phase && !command_waiting;
 
   for (genvar link = 0; link < 4; link++) begin : gen_takeable
     logic [3:0] request_type;

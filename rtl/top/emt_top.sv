@@ -77,6 +77,11 @@ module emt_top
   (* keep *) always_ff @(posedge clk) unit_rst_n <= core_rst_n;
 
   // link streams, [n e s w]
+  logic [3:0]       receive_valid;
+  logic [3:0]       receive_head;
+  logic [3:0][63:0] receive_data;
+  logic [3:0][3:0]  receive_return_hops;
+  logic [3:0]       receive_ready;
   logic [3:0]       local_valid;
   logic [3:0]       local_head;
   logic [3:0][63:0] local_data;
@@ -119,11 +124,11 @@ module emt_top
     .out_data            (link_n_out_data),
     .out_credit          (link_n_out_credit),
     .out_ready           (link_n_out_ready),
-    .local_valid         (local_valid[0]),
-    .local_head          (local_head[0]),
-    .local_data          (local_data[0]),
-    .local_return_hops   (local_return_hops[0]),
-    .local_ready         (local_ready[0]),
+    .local_valid         (receive_valid[0]),
+    .local_head          (receive_head[0]),
+    .local_data          (receive_data[0]),
+    .local_return_hops   (receive_return_hops[0]),
+    .local_ready         (receive_ready[0]),
     .transmit_valid      (transmit_valid[0]),
     .transmit_head       (transmit_head[0]),
     .transmit_last       (transmit_last[0]),
@@ -168,11 +173,11 @@ module emt_top
     .out_data            (link_e_out_data),
     .out_credit          (link_e_out_credit),
     .out_ready           (link_e_out_ready),
-    .local_valid         (local_valid[1]),
-    .local_head          (local_head[1]),
-    .local_data          (local_data[1]),
-    .local_return_hops   (local_return_hops[1]),
-    .local_ready         (local_ready[1]),
+    .local_valid         (receive_valid[1]),
+    .local_head          (receive_head[1]),
+    .local_data          (receive_data[1]),
+    .local_return_hops   (receive_return_hops[1]),
+    .local_ready         (receive_ready[1]),
     .transmit_valid      (transmit_valid[1]),
     .transmit_head       (transmit_head[1]),
     .transmit_last       (transmit_last[1]),
@@ -217,11 +222,11 @@ module emt_top
     .out_data            (link_s_out_data),
     .out_credit          (link_s_out_credit),
     .out_ready           (link_s_out_ready),
-    .local_valid         (local_valid[2]),
-    .local_head          (local_head[2]),
-    .local_data          (local_data[2]),
-    .local_return_hops   (local_return_hops[2]),
-    .local_ready         (local_ready[2]),
+    .local_valid         (receive_valid[2]),
+    .local_head          (receive_head[2]),
+    .local_data          (receive_data[2]),
+    .local_return_hops   (receive_return_hops[2]),
+    .local_ready         (receive_ready[2]),
     .transmit_valid      (transmit_valid[2]),
     .transmit_head       (transmit_head[2]),
     .transmit_last       (transmit_last[2]),
@@ -266,11 +271,11 @@ module emt_top
     .out_data            (link_w_out_data),
     .out_credit          (link_w_out_credit),
     .out_ready           (link_w_out_ready),
-    .local_valid         (local_valid[3]),
-    .local_head          (local_head[3]),
-    .local_data          (local_data[3]),
-    .local_return_hops   (local_return_hops[3]),
-    .local_ready         (local_ready[3]),
+    .local_valid         (receive_valid[3]),
+    .local_head          (receive_head[3]),
+    .local_data          (receive_data[3]),
+    .local_return_hops   (receive_return_hops[3]),
+    .local_ready         (receive_ready[3]),
     .transmit_valid      (transmit_valid[3]),
     .transmit_head       (transmit_head[3]),
     .transmit_last       (transmit_last[3]),
@@ -346,6 +351,39 @@ module emt_top
   logic [3:0]       dispatch_cut;
   logic [3:0]       dispatch_unexpected;
 
+  // waiting queues
+  logic             command_phase;
+  logic             node_phase;
+  logic [3:0]       packet_open;
+  logic [3:0]       waiting;
+  logic [3:0]       waiting_command;
+  logic [3:0]       waiting_cut;
+
+  for (genvar link = 0; link < 4; link++) begin : gen_waiting
+    emt_waiting_queue u_waiting_queue (
+      .clk                 (clk),
+      .rst_n               (unit_rst_n),
+      .scan_en             (scan_en),
+      .live                (link_live[link]),
+      .receive_valid       (receive_valid[link]),
+      .receive_head        (receive_head[link]),
+      .receive_data        (receive_data[link]),
+      .receive_return_hops (receive_return_hops[link]),
+      .receive_ready       (receive_ready[link]),
+      .command_phase       (command_phase),
+      .node_phase          (node_phase),
+      .packet_open         (packet_open[link]),
+      .stream_valid        (local_valid[link]),
+      .stream_head         (local_head[link]),
+      .stream_data         (local_data[link]),
+      .stream_return_hops  (local_return_hops[link]),
+      .stream_ready        (local_ready[link]),
+      .waiting             (waiting[link]),
+      .command_waiting     (waiting_command[link]),
+      .cut                 (waiting_cut[link])
+    );
+  end
+
   for (genvar link = 0; link < 4; link++) begin : gen_dispatch
     emt_dispatch u_dispatch (
       .clk                 (dispatch_clk),
@@ -387,6 +425,7 @@ module emt_top
       .sum_ready           (sum_ready[link]),
       .sum_discard         (sum_discard[link]),
       .sum_pending_regions (sum_pending_link[link]),
+      .packet_open         (packet_open[link]),
       .node_in_progress    (node_in_progress[link]),
       .active              (dispatch_active[link]),
       .cut                 (dispatch_cut[link]),
@@ -408,13 +447,14 @@ module emt_top
   logic                       table_clear;
   logic [8:0]                 home_count;
   logic [15:0][8:0]           home_cell_end;
-  logic [3:0][3:0]            run_valid;
-  logic [3:0][3:0][6:0]       run_first;
-  logic [3:0][3:0][15:0][7:0] run_cell_end;
-  logic [3:0][3:0][2:0]       run_source;
-  logic [3:0][3:0][3:0]       run_return;
-  logic [3:0][3:0][7:0]       run_base;
-  logic [3:0][3:0][7:0]       run_count;
+  logic [3:0][HALO_RUNS-1:0]            run_valid;
+  logic [3:0][HALO_RUNS-1:0]            run_stack;
+  logic [3:0][HALO_RUNS-1:0][6:0]       run_first;
+  logic [3:0][HALO_RUNS-1:0][15:0][7:0] run_cell_end;
+  logic [3:0][HALO_RUNS-1:0][2:0]       run_source;
+  logic [3:0][HALO_RUNS-1:0][3:0]       run_return;
+  logic [3:0][HALO_RUNS-1:0][7:0]       run_base;
+  logic [3:0][HALO_RUNS-1:0][7:0]       run_count;
   logic                       overflow_event;
   logic                       run_table_event;
 
@@ -434,6 +474,7 @@ module emt_top
     .home_count       (home_count),
     .home_cell_end    (home_cell_end),
     .run_valid        (run_valid),
+    .run_stack        (run_stack),
     .run_first        (run_first),
     .run_cell_end     (run_cell_end),
     .run_source       (run_source),
@@ -554,6 +595,9 @@ module emt_top
     .command_take          (command_take),
     .grant                 (grant),
     .takeable              (takeable),
+    .waiting_command       (waiting_command),
+    .command_phase         (command_phase),
+    .node_phase            (node_phase),
     .node_in_progress      (node_in_progress),
     .config_word_valid     (config_word_valid),
     .config_word_ready     (config_word_ready),
@@ -562,7 +606,7 @@ module emt_top
     .region_block          (region_block),
     .sum_pending_regions   (sum_pending_regions),
     .store_pending         (|store_pending),
-    .cut_event             (cut_packet | dispatch_cut),
+    .cut_event             (cut_packet | dispatch_cut | waiting_cut),
     .unexpected_event      (unexpected_packet | dispatch_unexpected),
     .overflow_event        (overflow_event),
     .run_table_event       (run_table_event),
@@ -624,6 +668,7 @@ module emt_top
     .hop            (send_hop),
     .home_cell_end  (home_cell_end),
     .run_valid      (run_valid),
+    .run_stack      (run_stack),
     .run_first      (run_first),
     .run_cell_end   (run_cell_end),
     .read_valid     (send_read_valid),
@@ -665,6 +710,7 @@ module emt_top
     .flags           (flags),
     .home_count      (home_count),
     .run_valid       (run_valid),
+    .run_stack       (run_stack),
     .run_first       (run_first),
     .run_source      (run_source),
     .run_return      (run_return),
@@ -700,6 +746,7 @@ module emt_top
     .flags           (flags),
     .home_count      (home_count),
     .run_valid       (run_valid),
+    .run_stack       (run_stack),
     .run_first       (run_first),
     .run_source      (run_source),
     .run_return      (run_return),
@@ -760,6 +807,7 @@ module emt_top
     .home_count        (home_count),
     .home_cell_end     (home_cell_end),
     .run_valid         (run_valid),
+    .run_stack         (run_stack),
     .run_first         (run_first),
     .run_cell_end      (run_cell_end),
     .home_read_enable  (feeder_read_enable[0]),
@@ -1151,11 +1199,13 @@ module emt_top
   //
   // A gate's enable is registered, so it opens one cycle after its wake. All work starts either from a flit in a
   // link input register, which reaches the local queues one cycle later, or from the sequencer leaving idle,
-  // which a command taken from a local queue causes. The region tables see only link traffic.
+  // which a command taken from a local queue causes. A packet held in a waiting queue keeps the dispatch clock
+  // open, since a change of phase can release it in any cycle. The region tables see only link traffic.
   logic link_wake;
   logic macro_wake;
 
-  assign link_wake = (flit_present != 4'd0) || (local_valid != 4'd0) || (dispatch_active != 4'd0);
+  assign link_wake = (flit_present != 4'd0) || (receive_valid != 4'd0) || (waiting != 4'd0) || (local_valid != 4'd0)
+                  || (dispatch_active != 4'd0);
   assign macro_wake = link_wake || phase_force || phase_send;
 
   emt_unit_gate #(
@@ -1165,7 +1215,7 @@ module emt_top
     .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .wake      (macro_wake),
-    .activity  ((local_valid != 4'd0) || (dispatch_active != 4'd0)),
+    .activity  ((receive_valid != 4'd0) || (waiting != 4'd0) || (local_valid != 4'd0) || (dispatch_active != 4'd0)),
     .gated_clk (dispatch_clk)
   );
 
