@@ -74,6 +74,17 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$outside -max $neighbor $inputs
 set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $neighbor $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Two abutted copies share one period across a link: 937 ps less 28 ps of uncertainty leaves 909 ps, and each copy
+# keeps 375 ps of it inside. A link port therefore sees the other 534 ps outside, in function and in the flow, so
+# that the output path of one copy and the input path of the next add up to at most 750 ps.
+set link_outside [expr {$period - 28 - $neighbor}]
+if {$mode ne "shift"} {
+  set_input_delay {*}$outside -max $link_outside [get_ports link_*_in_*]
+  set_output_delay {*}$outside -max $link_outside [get_ports link_*_out_*]
+}
 
 # OpenSTA gives an input delay's reference clock no pessimism credit against the capture clock, so at sign-off the
 # link inputs lose about 30 ps of hold to the derates on the shared tree (-11.6 ps at FF on the w link in run
@@ -82,5 +93,3 @@ set_input_delay {*}$outside -min 0 $inputs
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -min -20 [get_ports link_*_in_*]
 }
-set_output_delay {*}$outside -max $neighbor $outputs
-set_output_delay {*}$outside -min 0 $outputs

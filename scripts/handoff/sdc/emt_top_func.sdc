@@ -38,9 +38,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets
-# Each link faces an abutted copy, and each side of the boundary takes 375 ps, counted from the clock at its own
-# registers. Copies are identical and the chip balances their clk pins, so the two sides see the same register
-# clock and their budgets add up across the boundary. Clock, reset and scan pins take the same budget.
+# Each link faces an abutted copy, and each side of the boundary keeps 375 ps of the 909 ps that the period leaves
+# after uncertainty, counted from the clock at its own registers. Copies are identical and the chip balances their
+# clk pins, so the two sides see the same register clock, and a link port sees the other 534 ps outside. The
+# reset and scan pins face the chip and take 375 ps outside.
 set outside [list -clock clk -reference_pin [get_pins $clock_reference]]
 set inputs [get_ports -filter "direction == input && name != clk" *]
 set outputs [all_outputs]
@@ -48,3 +49,5 @@ set_input_delay {*}$outside -max 375 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 375 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside -max 534 [get_ports link_*_in_*]
+set_output_delay {*}$outside -max 534 [get_ports link_*_out_*]
