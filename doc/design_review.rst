@@ -70,8 +70,10 @@ A cover that has not run yet, or that misses its figure, says so.
        one kept for the home sum, so the tile needs no result queue. The
        specification derives the latency (42 cycles from the first pass)
        and the credit return that keeps full rate (17 cycles at C = 2).
-     - ``+test=dense`` (871 edges per kcycle against the goal of 870),
-       tile ``+test=dense`` (9.00 cycles per edge with the FIFO full)
+     - tile ``+test=dense`` (9.00 cycles per edge with the FIFO full), and
+       ``+test=dense`` on the workload of *Strathspey-EMT specification*,
+       section *Verification*, which misses the goal of 870 (figure in the
+       sign-off pending list)
    * - DR-05
      - One side of a link resets alone. The peer resumes mid-packet after
        the fresh grant. A peer idle through the reset adds the new grant to
@@ -357,9 +359,9 @@ its best figure and what limits it, here and in the sign-off pending list.
      - A placement script deals the n and s chains to the ten rows at the
        spine's ends after global placement, like the e and w registers at
        the spine's edge.
-     - run 027 routed: n 5.1, e 10.1, s 4.8 and w 10.2 um from their
-       pins (e and w past the tile column), floorplan check PASS (run
-       028)
+     - run 027 routed: n 5.1 and s 4.8 um from their pins, e 10.1 and
+       w 10.2 um past the tile column's depth, about 135 um from their
+       pins, floorplan check PASS (run 028)
    * - CL-11
      - Each link output pin was driven from a scan flop's QN through an
        inverter in run 026.

@@ -150,27 +150,28 @@ SRAMs, which have a typical view only), and every output drives 5 fF.
 =================================  =====  ===============  ===============  ===================================
 ports                              mode   input max/min    output max/min   reason
 =================================  =====  ===============  ===============  ===================================
-``link_*``                         func   375 / 0 ps       375 / 0 ps       abutted copy, which keeps the
-                                                                            other 375 ps
-``rst_n``                          func   375 / 0 ps                        same budget, one register at
-                                                                            mid-south behind the pin
+``link_*``                         func   534 / 0 ps       534 / 0 ps       holds each copy's side of a link
+                                                                            path to 375 ps
+``rst_n``                          func   375 / 0 ps                        one register at mid-south behind
+                                                                            the pin
 ``scan_en``                        func   held at 0                         scan shift off in function
 ``scan_in``, ``scan_out``          func   375 / 0 ps,      375 / 0 ps,      no functional value, so only hold
                                           no setup check   no setup check   is checked
 ``scan_en``, ``scan_in``           shift  5,000 / 0 ps                      half the 10 ns shift period
 ``scan_out``                       shift                   5,000 / 0 ps     half the 10 ns shift period
-``link_*``, ``rst_n``              shift  375 / 0 ps       375 / 0 ps       as in function, at 10 ns
+``link_*``, ``rst_n``              shift  375 / 0 ps       375 / 0 ps       the abutted copy's 375 ps, at 10 ns
 =================================  =====  ===============  ===============  ===================================
 
 A link path runs from a register in one copy to a register in the other,
 so the output path of one copy and the input path of the other together
 must fit the 909 ps left after setup uncertainty (*Strathspey-EMT
-specification*, section *Link ports*). Each copy is signed off against a
-neighbor that takes 375 ps, which leaves 534 ps for its own side. Two sides
-that both used their 534 ps would miss by 159 ps, so an abutted pair closes
-only while the output slack of one side plus the input slack of the other
-is at least 159 ps. The run 027 sign-off slacks per link group are below,
-with the worst pair's margin, the sum of the two slacks less 159 ps.
+specification*, section *Link ports*). The 534 ps outside each link port
+leaves 375 ps for the copy's own side, so two sides that both use their
+375 ps still leave 159 ps, and a pair's margin is the output slack of one
+side plus the input slack of the other plus 159 ps. Run 027 was signed off
+with 375 ps outside the link ports, which left each side 534 ps. Its slacks
+per link group are below, with the worst pair's margin, which on these
+slacks is their sum less 159 ps.
 
 ================  ===============  ==============  ==========================  ================
 link group        setup slack, SS  hold slack, FF  pair                        pair margin
@@ -190,12 +191,14 @@ link group        setup slack, SS  hold slack, FF  pair                        p
 ``rst_n``         208.5 ps         26.6 ps
 ================  ===============  ==============  ==========================  ================
 
-Every link port of run 027 meets its budget at SS, TT and FF. The pair
-margins take each pin's own partner, so the worst pair need not hold either
-group's worst pin. Both sides' reports take the same arrival at the
-reference register, which therefore drops out of the sum. A hold margin is
-the sum of the two hold slacks plus 10 ps, because each side takes off the
-hold uncertainty that the pair takes once.
+Every link port of run 027 meets 375 ps outside at SS, TT and FF. Held to
+375 ps inside, it would miss at SS on every link input group and on the e
+and w outputs, by up to 111.3 ps at ``link_e_out``. The pair margins take
+each pin's own partner, so the worst pair need not hold either group's worst
+pin. Both sides' reports take the same arrival at the reference register,
+which therefore drops out of the sum. A hold margin is the sum of the two
+hold slacks plus 10 ps, because each side takes off the hold uncertainty
+that the pair takes once.
 
 Reset
 -----
@@ -223,13 +226,14 @@ flit on the tenth. After a reset the weights, biases, cutoff, shifts and
 column pitches are 0, so no pair is accepted until the chip configures the
 copy again. The memories keep their contents, but nothing refers to them.
 
-A neighbor that resets alone shows only as its ready falling. The copy drops
-that link's packet in progress, sets the cut flag of its done packet, clears
-its credits towards the neighbor and grants eight credits again once both
-readies are high and the flits it relayed before have left. Records and halo
-sums lost in a cut packet are not sent again, so a copy that misses expected
-halo sums stays in its drain and never sends done. The chip then resets the
-copies of that timestep and runs it again. The exact cycle rules are in
+A neighbor that resets alone shows only as its ready falling. The copy
+empties that link's queues and drops its packet in progress, which sets the
+cut flag of its done packet when anything is dropped, clears its credits
+towards the neighbor and grants eight credits again once both readies are
+high and the flits it relayed before have left. Records and halo sums lost
+in a cut packet are not sent again, so a copy that misses expected halo sums
+stays in its drain and never sends done. The chip then resets the copies of
+that timestep and runs it again. The exact cycle rules are in
 *Strathspey-EMT interface*, sections *Links* and *Reset*.
 
 Link protocol
@@ -252,13 +256,16 @@ halo node packets are also stored by every copy that relays them. A reply
 over as many copies as the request crossed. Node records are moved into
 the receiving copy's frame by the column pitch of their arrival edge.
 
-A packet that a copy cannot take in its present phase waits in that edge's
-local queue and keeps its credits, so once eight flits are held the channel
-stops, relayed packets included. The chip's schedule therefore sends a copy
-nothing beyond eight flits that its present phase cannot take. Packet
-formats, the configuration registers, latencies and the order of events are
-in *Strathspey-EMT interface*, sections *Links*, *Packet header*, *Macro
-configuration registers*, *Timestep* and *Where requests meet*.
+A packet that a copy cannot take in its present phase moves into that edge's
+waiting queue of eight flits and returns its credits, so the halo sums and
+relayed packets behind it go on. Flits that must wait beyond those eight
+stay in the local queue with their credits, and once eight flits are held
+there the channel stops, relayed packets included. The chip's schedule
+therefore sends a copy nothing beyond eight flits that its present phase
+cannot take. Packet formats, the configuration registers, latencies and the
+order of events are in *Strathspey-EMT interface*, sections *Links*, *Packet
+header*, *Macro configuration registers*, *Timestep* and *Where requests
+meet*.
 
 Timestep schedule
 -----------------
@@ -267,18 +274,21 @@ The chip drives each timestep with command packets to every copy. A command
 to a copy k copies in from the array's edge leaves with hop count k - 1 and
 a return hop count equal to it, so its reply comes back to the edge. A
 command is taken only while the copy is idle and no node packet is in
-progress on any of its links.
+progress on any of its links. A packet that arrives earlier waits in its
+link's waiting queue, where halo sums pass it, within the eight flits
+allowed under Link protocol.
 
 ====  ==================================================  ==================================================
 step  packets                                             the chip waits for
 ====  ==================================================  ==================================================
 1     configuration (tile registers 0 to 35, column       nothing, as it is taken only when idle (needed
       pitches at macro address 64)                        after every reset)
-2     begin                                               the clear, 139 cycles from the header at the pins
+2     begin                                               the clear (a command 136 cycles or more after the
+                                                          begin header at the pins meets an idle copy)
 3     home node packets, in non-decreasing cell order,    every copy's loads taken
       up to 256 records in 16 cells
 4     send with link mask e and w (1010), sources home    every copy's records sent and stored (links quiet)
-      (00001) and record hop count h
+      (00001) and record hop count h, 0 or 1
 5     send with link mask n and s (0101), sources home,   every copy's records sent
       e and w (10101) and the same h
 6     start, on the edge that is to receive done          done on that edge
@@ -289,10 +299,22 @@ step  packets                                             the chip waits for
 The east-west exchange comes first. A copy then forwards its e and w halo
 regions on n and s along with its home records, so each copy also sees the
 columns on its diagonals. The chip never forwards n or s records. A record
-sent with hop count h is stored by h + 1 copies in a row, and each halo
-region holds up to 128 records in up to four runs. The chip chooses h so
-that every home particle sees every particle of its positive half-space
-within the cutoff (*Strathspey-EMT specification*, section *Front end*).
+sent with hop count h is stored by h + 1 copies in a row. The chip chooses
+h, 0 or 1, so that every home particle sees every particle of its positive
+half-space within the cutoff (*Strathspey-EMT specification*, section
+*Front end*).
+
+Each halo region holds up to 128 records in two stacks, one for records
+that arrive with return distance 0 and one for those from farther away, and
+up to ten runs for n and s and four for e and w (*Strathspey-EMT
+interface*, section *Halo runs*). With h = 1 this schedule gives an n or s
+region at most five runs in each stack (the neighbor's home region, two
+runs from each of its e and w regions, and the same again from the copy
+beyond it) and an e or w region one run in each stack. With h = 0 it gives
+three runs and one. A copy's own packets and the packets it relays
+interleave on an output at packet boundaries, but they carry different
+return distances, so the receiver stores them in different stacks and
+neither breaks the other's runs.
 
 The start packet carries no fields. Each copy counts, per edge, the
 records it sent times (h + 1), which is the number of halo sums it expects

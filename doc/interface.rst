@@ -22,10 +22,10 @@ Region and particle numbering
 -----------------------------
 
 Each copy stores particles in five regions. A particle id is 10 bits wide
-and names a region and an index within it.
+and names a region and a word within it.
 
 ================  ==========  ==============  ======================
-region            code        indices         particle id
+region            code        words           particle id
 ================  ==========  ==============  ======================
 home              0           0 to 255        0 to 255
 halo north (n)    1           0 to 127        256 to 383
@@ -36,7 +36,9 @@ halo west (w)     4           0 to 127        640 to 767
 
 Region codes 5 to 7 are reserved. A link is named by the edge it crosses
 and uses the same codes 1 to 4 (n, e, s, w), so the halo region of a link
-holds what arrived on that link.
+holds what arrived on that link. Packets address a record by its index in
+its region, which is its word in the home region and is given for the halo
+regions under Halo runs.
 
 Macro ports (``emt_top``)
 -------------------------
@@ -300,33 +302,44 @@ fall still finds the ready low.
 queue and the relay queue of the opposite edge. A sender may send a flit
 only while it holds a credit, and spends one per flit. A sender holds no
 credits while both ready is false: it clears its count whenever its own
-ready or the peer's ready is low. A receiver empties its local queue while
-both ready is false. Once it sees both ready true, and every flit that it
-relayed before has left the opposite edge, it returns eight credits as
-eight single-cycle pulses on ``out_credit`` in consecutive cycles. With c
-the first cycle in which its ``out_ready`` is high and ``in_ready`` was high
-in the cycle before, the pulses are in cycles c + 2 to c + 9. After that it
-returns one pulse for each flit that has left every place it went to. A flit that is both delivered and relayed returns its credit when
-its second copy leaves. A sender counts credit pulses only while both ready
-is true. A receiver never holds more flits than eight, and a sender never
-holds more than eight credits.
+ready or the peer's ready is low. A receiver empties its local and waiting
+queues while both ready is false. Once it sees both ready true, and every
+flit that it relayed before has left the opposite edge, it returns eight
+credits as eight single-cycle pulses on ``out_credit`` in consecutive
+cycles. With c the first cycle in which its ``out_ready`` is high and
+``in_ready`` was high in the cycle before, the pulses are in cycles c + 2 to
+c + 9. After that it returns one pulse for each flit that has left every
+place it went to. A flit that is both delivered and relayed returns its
+credit when its second copy leaves. A sender counts credit pulses only while
+both ready is true. A receiver never holds more flits than eight, and a
+sender never holds more than eight credits.
 
 When two abutted copies leave reset together, each raises ``out_ready`` on
 the fifth edge after its last reset edge, sends its first credit pulse on
 the eighth and can send its first flit on the tenth.
 
-Flits that wait in the local queue keep their credits. A packet that the
-macro cannot take yet (see Timestep) therefore stops the channel, relayed
-packets included, once the flits held reach eight.
+**Waiting queue.** Each link also has a waiting queue of eight flits beside
+its local queue, outside the credit window. A packet that the macro cannot
+take when its header reaches the head of the local queue (see Timestep)
+moves into the waiting queue flit by flit as its flits arrive. Each flit
+moved frees its place in the local queue and returns its credit like any
+freed flit. Halo-sum packets never enter the waiting queue, so they pass a
+packet that waits. When the waiting queue is full, the next flit that must
+wait stays in the local queue with its credit, and the channel stops,
+relayed packets included, once eight flits are held there. A packet that
+can be taken at once never passes through the waiting queue.
 
 **Framing.** A header flit starts a packet. A header that arrives before the
-previous packet's payload is complete ends that packet early (a cut
-packet), and the payload flits already received keep the effect they had.
-A payload flit that arrives outside a packet is discarded. When the peer's
-ready falls, the receiver empties its local queue, including complete
-packets that the macro has not taken yet, drops the packet in progress, and
-discards flits up to the next header. Each such event sets the cut flag
-that the done packet reports.
+previous packet's payload is complete ends that packet early (a cut packet),
+and the payload flits already received keep the effect they had. A packet in
+the waiting queue is cut in the same way. A payload flit that arrives
+outside a packet is discarded. When the peer's ready falls, the receiver
+empties its local and waiting queues, including complete packets that the
+macro has not taken yet, drops the packet in progress, and discards flits up
+to the next header. The cut flag that the done packet reports is set by a
+cut packet and by a ready fall that drops a packet in progress or queued
+flits. A stray payload flit and a ready fall that drops nothing leave it
+unchanged.
 
 **Relay.** A packet whose hop count is above zero on arrival is passed to
 the opposite edge (n to s, e to w and back) with the hop count lowered by
@@ -373,7 +386,9 @@ type      name        fields and payload
 ========  ==========  ======================================================
 0         node        [12] destination (0 halo, 1 home), [15:13] source
                       region of the owner, [19:16] cell, [27:20] owner's base
-                      index, [36:28] count (1 to 256); payload: count node records
+                      index (the first record's index in the sending copy's
+                      source region), [36:28] count (1 to 256); payload: count
+                      node records
 1         halo sum    [15:13] target region, [27:20] base index, [36:28] count;
                       payload: count force words
 2         config      [27:20] first address, [36:28] count; payload: count
@@ -413,38 +428,56 @@ taken one whole packet at a time, in arrival order per edge and round-robin
 between edges. A command or configuration packet is taken only when the
 macro is idle and no node packet is in progress on any link. From the cycle
 after a command or configuration header reaches the head of an edge's local
-queue, no new node packet is started on any edge, so the header is taken
-once the node packets in progress have ended. A packet that cannot be
-taken yet waits at the head of its edge's local queue.
+or waiting queue, no new node packet is started on any edge, so the header
+is taken once the node packets in progress have ended.
+
+A command, configuration packet or node packet (home or halo) that cannot
+be taken when its header reaches the head of its edge's local queue moves
+into that edge's waiting queue (see Links). While the waiting queue holds
+any flit, every later packet of those classes on that edge follows it
+there, so they keep their arrival order per edge. The packet at the head of
+the waiting queue is taken under the same rules, and before any packet of
+those classes in the local queue. Halo-sum packets are taken from the local
+queue alone, so they pass every packet that waits.
 
 1. **begin** clears the home count, the halo region tables, the sent and
    received halo-sum counts and the status flags, and clears the six force
    memories (128 cycles). It is taken only when the force unit is idle as
    well. When the begin header is on an idle macro's input pins in cycle
-   j, the macro is idle again from cycle j + 139.
+   j, a command whose header is on the input pins from cycle j + 136 meets
+   an idle macro.
 2. **Load.** Node packets with destination home append their records to the
    home region in arrival order, and their cell field fills the home cell
    table. Records of one region must arrive in non-decreasing cell order.
-   Node packets with destination halo append to the halo region of their
-   arrival edge (see Halo runs). Node packets are taken in the idle, clear
-   and send phases and wait in every other phase. A node packet with count
-   0 changes nothing.
-3. **send** makes the macro send records to its neighbors. For each source
-   region in the mask (home, n, e, s, w in that order), for each run of
-   that region and for each cell of the run that holds records, in order,
-   one node packet with destination halo, the source region, the cell, the
-   base index of its first record and the record count goes to every edge
-   in the link mask. Its hop and return hop counts are the command's record
-   hop count. The edges of the mask send the same flits in step, and a flit
-   moves on only when every edge of the mask has taken it. A link mask of 0
-   sends nothing. The command ends when every packet has left. The macro
+   Node packets with destination halo append to one of the two stacks of the
+   halo region of their arrival edge (see Halo runs). Node packets are taken
+   in the idle, clear and send phases and wait in every other phase. A node
+   packet with count 0 changes nothing.
+3. **send** makes the macro send records to its neighbors. It scans the
+   regions in the order home, n, e, s, w, one cell per cycle, and it opens
+   every run slot of every halo region in turn, one per cycle, whether the
+   region is a source or not. For each source region in the mask, for each
+   run of that region and for each cell of the run that holds records, in
+   order, one node packet with destination halo, the source region, the
+   cell, the base index of its first record and the record count goes to
+   every edge in the link mask. For a halo region the base index is that
+   record's index in this copy's region (128 + i for the i-th record of
+   stack 1, see Halo runs), which the halo sums for the region need. Its hop
+   and return hop counts are the command's record hop count (0 or 1). The
+   edges of the mask send the same flits in step, and a flit moves on only
+   when every edge of the mask has taken it. A link mask of 0 sends nothing.
+   The command ends when the scan has ended and every packet has left, so a
+   send that finds no records stays busy for its whole scan. The macro
    counts, per edge, the records sent times (hop count + 1), which is the
-   number of halo sums it expects back on that edge, at most 65,535 per
-   edge and timestep. Loading must finish before send, because a record
-   stored into a region while a send of that region runs may be missed.
-   When the send header is on an idle macro's input pins in cycle j, the
-   first node packet header is on the output pins in cycle j + 10, or later
-   while stores are still queued.
+   number of halo sums it expects back on that edge, at most 65,535 per edge
+   and timestep. Loading must finish before send, because a record stored
+   into a region while a send of that region runs may be missed. When the
+   send header is on an idle macro's input pins in cycle j, the first node
+   packet header is on the output pins in cycle j + 10 + k, or later while
+   stores are still queued. k counts the cells that the scan passes before
+   the first that holds records (16 for each run, and for home when it is a
+   source) and the halo run slots that it opens up to that record's (ten
+   each for n and s, four each for e and w).
 4. **start** runs the compute phase. It is taken only when every queued
    record has been stored. The home particles are taken in groups of eight
    in stored order (indices 8g to 8g + 7, the last group possibly shorter).
@@ -453,32 +486,35 @@ taken yet waits at the head of its edge's local queue.
    to 15) of the home region and of every run of every halo region is
    tested as a neighbor against every home particle of the group, and no
    other record is. The compute phase ends when the scatter-add has written
-   one home sum for every home particle, and at once with a home count of
-   0.
+   one home sum for every home particle. With a home count of 0 it ends 9
+   cycles after the start header is on the input pins, and the header of
+   the first n or s drain packet is on the output pins 17 cycles after it.
 5. **Drain.** The macro sends the halo sums of regions n and s, one halo-sum
-   packet per run on the run's edge, then waits until every halo sum it
-   expects on edges n and s has been added. It then sends the halo sums of
-   regions e and w, and waits for every halo sum expected on edges e and w.
-   Halo sums of records that a neighbor forwarded from its own e or w halo
-   region therefore reach that region before it drains. A run that holds no
-   records sends no packet.
-6. **done** is sent on the edge where start arrived, with the status flags
-   as they stand when its header is built.
+   packet per run on the run's edge in run order, then waits until every
+   halo sum it expects on edges n and s has been added. It then sends the
+   halo sums of regions e and w in the same way, and waits for every halo
+   sum expected on edges e and w. Halo sums of records that a neighbor
+   forwarded from its own e or w halo region therefore reach that region
+   before it drains. A run that holds no records sends no packet.
+6. **done** is sent on the edge where start arrived, after the last flit of
+   the e and w drain packets, with the status flags as they stand when its
+   header is built.
 7. **readout**, taken only when idle, sends one forces packet with the home
    force words 0 to home count - 1 on the edge where it arrived. When the
    readout header is on an idle macro's input pins in cycle j, the forces
    header is on the output pins in cycle j + 12.
 
 A halo-sum packet is taken at any time after the clear of begin has
-finished; during the clear it waits. It adds each force word into the force
-memory word of its target region at base index + k. While a region is read
-for the drain or a readout, halo-sum words aimed at it wait in the local
-queue. A word whose index base + k lies outside its target region, or whose
-target region is a reserved code, is discarded but counts as received on
-its edge, and a reserved target region also sets the unexpected flag.
-Forces and done packets that are delivered to the macro are discarded and
-set the unexpected flag. A configuration packet writes consecutive
-addresses from its first address, and addresses past 255 are ignored.
+finished; during the clear it waits at the head of the local queue. It adds
+each force word into the force memory of its target region at record index
+base + k (see Halo runs). While a region is read for the drain or a
+readout, halo-sum words aimed at it wait in the local queue. A word whose
+index base + k is 256 or more, or whose target region is a reserved code,
+is discarded but counts as received on its edge, and a reserved target
+region also sets the unexpected flag. Forces and done packets that are
+delivered to the macro are discarded and set the unexpected flag. A
+configuration packet writes consecutive addresses from its first address,
+and addresses past 255 are ignored.
 
 A halo-sum packet that a neighbor's reset cuts leaves its remaining words
 expected, so that copy never sends done. The chip resets the copies of a
@@ -487,22 +523,34 @@ timestep that failed this way and runs the timestep again.
 Halo runs
 ---------
 
-A halo region holds up to four runs. A stored node packet extends the last
-run of its region when its source region and return distance match the
-run's, its base index equals the run's base plus the run's count, and its
-cell is not below the run's last cell. Otherwise it starts a new run. Each
-run keeps its source region, return distance, owner's base index, count and
-a cell table. A packet that would start a fifth run is dropped and sets the
-run-table flag. Records beyond 256 in the home region or 128 in a halo
-region are dropped and set the overflow flag, and a packet that finds its
-halo region full opens no run and sets the overflow flag. A dropped record
-gets no halo sum, so its owner waits in its drain, and the chip keeps every
-region within its size.
+A halo region's 128 words are filled by two stacks. Stack 0 holds the
+records that arrive with return distance 0 and fills words 0, 1, 2 and on
+upward. Stack 1 holds the records with return distance 1 or more and fills
+words 127, 126, 125 and on downward. The region is full when the two
+stacks hold 128 records together. A record's index in its region is i for
+the i-th record of stack 0 and 128 + i for the i-th record of stack 1. This
+is the base index that a forwarded node packet carries and the index that a
+halo-sum word addresses, so a halo-sum word at index x goes to word x when x
+is below 128 and to word 255 - x from 128 on.
+
+A halo region holds up to ten runs for n and s and up to four for e and w,
+counted over both stacks. A stored node packet extends the last run of its
+own stack when its source region and return distance match that run's, its
+base index equals the run's base plus the run's count, and its cell is not
+below the run's last cell. Otherwise it opens a new run in its stack. Each
+run keeps its stack, source region, return distance, owner's base index,
+count and a cell table. A packet that would open a run beyond the region's
+limit is dropped and sets the run-table flag. Records beyond 256 in the
+home region or 128 in a halo region are dropped and set the overflow flag,
+and a packet that finds its halo region full opens no run and sets the
+overflow flag. A dropped record gets no halo sum, so its owner waits in its
+drain, and the chip keeps every region within its size.
 
 When a region drains, each run becomes one halo-sum packet on the region's
-edge: target region the run's source region, base index the run's owner
-base, count the run's count, hop count the run's return distance, and as
-payload the run's force words in stored order.
+edge, in run order (the order in which the runs were opened): target
+region the run's source region, base index the run's owner base, count the
+run's count, hop count the run's return distance, and as payload the run's
+force words in record order (a stack-1 run reads its words downward).
 
 Where requests meet
 -------------------
@@ -520,11 +568,13 @@ store into a region during a send of that region       the send may miss the rec
 commands on two edges in one cycle                     round-robin per packet; order is free
 home node packets on two edges                         whole packets, round-robin; order is free
 command waiting while node packets arrive              packets in progress end; no new one starts
-configuration or node packet during compute            waits in the local queue until the macro is idle
+configuration or node packet during compute            waits in the waiting queue until the macro is idle
+command during a timestep                              waits in the waiting queue until the macro is idle
+halo sum behind a waiting packet on one link           passes it; the waiting packet keeps its place
 halo sum during the clear of begin                     waits in the local queue
 halo sum for a region being drained or read out        waits in the local queue until that read ends
-readout or begin during a timestep                     waits until the macro is idle
-waiting local packet and relayed packets on a channel  both stop once eight flits are held
+more than eight waiting flits on one link              the rest stay in the local queue; the channel,
+                                                       relayed packets included, stops at eight held
 read and write of one SRAM word in one cycle           never relied on; the bypass supplies the sum
 =====================================================  ==================================================
 
@@ -542,8 +592,8 @@ begin clears the force memories. Configuration registers and the column
 pitches return to 0.
 
 A reset of a neighbor alone shows only as its ready falling. The copy
-empties its local queue from that neighbor, complete packets included,
-drops the packet in progress, clears its credits toward it, and grants
-eight credits again once both ready levels are high and the flits that it
-relayed before have left. Records or halo sums lost this way are not sent
-again (see Timestep).
+empties its local and waiting queues from that neighbor, complete packets
+included, drops the packet in progress, clears its credits toward it, and
+grants eight credits again once both ready levels are high and the flits
+that it relayed before have left. Records or halo sums lost this way are not
+sent again (see Timestep).

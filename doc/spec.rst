@@ -57,7 +57,8 @@ quantity                               figure
 =====================================  =========================================
 clock                                  1.067 GHz, 937 ps
 home particles                         up to 256 in up to 16 cells
-halo regions                           n, e, s, w, 128 records and 4 runs each
+halo regions                           n, e, s, w, 128 records each
+halo runs                              10 each in n and s, 4 each in e and w
 pairs tested                           8 per cycle
 ``ARRAY_COLUMNS`` (C)                  2, accepted range 1 to 3
 frame F                                9 cycles at C = 2
@@ -65,6 +66,7 @@ edges finished                         8 per 9 cycles
 edge FIFO                              16 entries per tile, hold from 6
 result credits                         8 per tile
 link receive buffer                    8 flits per channel
+link waiting queue                     8 flits per channel
 relay                                  4 cycles per copy, pin to pin
 position memories                      3 of 256 x 64, single port
 force memories                         6 of 128 x 64, one read and one write port
@@ -430,7 +432,11 @@ output register, and a relayed flit 8 cycles after. Both loops fit the 8
 credits, so an abutted pair sustains one flit per cycle on either path. A
 slot freed while no credit is owed is paid in the same cycle, which keeps
 the relay loop at 8. The link input registers are never gated, because the
-first flit after a quiet period must be captured.
+first flit after a quiet period must be captured. Nor are they reset: the
+valid, credit and ready registers take the pin value with nothing in front
+of their D, since the kit has no flop with a synchronous reset and a reset
+gate would be logic at the pin. Every use of them is masked from the third
+reset edge until ready rises.
 
 A packet whose hop count is above zero passes from the input register to
 the opposite link with the count lowered. The receiver registers it on the
@@ -443,10 +449,18 @@ goes first. A halo node packet is also delivered locally at every copy that
 it passes, and a reserved packet type is discarded at any hop count.
 
 A receiver hands each local flit to the top one cycle after its input
-register. A local packet that the top cannot take yet keeps its flits and
-their credits, so the channel stops, relayed packets included, once eight
-flits are held. The chip's schedule therefore sends a copy nothing that its
-present phase cannot take, beyond what fits in eight flits.
+register. A packet that the top cannot take yet must not hold the local
+queue, because the halo sums behind it on the same link would stop with it
+while the drain waits for exactly those sums. Such a packet moves into the
+link's waiting queue of eight flits, which lies outside the credit window,
+so its flits return their credits and the halo sums pass it. The rules are
+given in *Strathspey-EMT interface*, sections *Links* and *Timestep*. Once
+the waiting queue is full, flits that must wait stay in the local queue
+with their credits, and the channel stops, relayed packets included, once
+eight flits are held. The chip's schedule therefore sends a copy nothing
+that its present phase cannot take, beyond what fits in eight flits. A
+packet that is taken at once never passes through the waiting queue and
+gains no latency.
 
 Memories
 ~~~~~~~~
@@ -463,12 +477,16 @@ instance                                macro               size (um)     use
 ======================================  ==================  ============  ===============================
 
 Opposite links store into different position memories, so an exchange along
-one axis writes both at full rate. Stores from the links pass a store
-register per link. A queued store goes before a send read of the same
-memory, and a send read also waits while any store to its memory is queued.
-Every memory sits behind a wrapper in the RTL. The memories are not cleared
-by reset, and begin clears the six force memories in 128 cycles, all in
-parallel.
+one axis writes both at full rate. Each halo region's 128 words hold two
+stacks, stack 0 for records with return distance 0, filled upward from word
+0, and stack 1 for return distance 1 or more, filled downward from word 127.
+The feeder, the send engine and the drain therefore read a run of stack 1
+downward, and the halo force memories use the same words. Stores from the
+links pass a store register per link. A queued store goes before a send read
+of the same memory, and a send read also waits while any store to its memory
+is queued. Every memory sits behind a wrapper in the RTL. The memories are
+not cleared by reset, and begin clears the six force memories in 128 cycles,
+all in parallel.
 
 Timestep
 --------
@@ -481,7 +499,8 @@ phase           entered on                   ends when
 idle            reset, or any other phase    a command is taken
                 ending
 clear           begin                        the six force memories are cleared (128 cycles)
-send            send                         every node packet of the command has left
+send            send                         the scan has ended and every node packet of the
+                                             command has left
 compute         start                        every home particle's home sum has been written
 drain n and s   end of compute               every halo sum expected on n and s is added
 drain e and w   end of the n and s drain     every halo sum expected on e and w is added
@@ -492,15 +511,18 @@ readout         readout, only when idle      the forces packet has left
 Node packets are stored in the idle, clear and send phases. Commands and
 configuration packets are taken only when idle and while no node packet is
 in progress on any link, and a command that waits stops new node packets
-from the next cycle. Home node packets, commands and configuration packets
-from different links run one whole packet at a time, round-robin. The
-sequencer's own steps take fixed times on an idle macro.
+from the next cycle. A packet that waits does so in its link's waiting
+queue, so the halo-sum packets behind it are not held up. Home node packets,
+commands and configuration packets from different links run one whole packet
+at a time, round-robin. The sequencer's own steps take fixed times on an
+idle macro.
 
 ====================================================================  ======
 from the cycle of one event to the cycle of the next                  cycles
 ====================================================================  ======
 start header on the input pins to the start of the walk               5
 start of the walk to the first word in the feeder's issue register    11
+start of the walk to the end of compute, home count 0                 4
 memory write of the last home sum to the first cycle after compute    3
 end of compute to the first halo-sum header on the output pins        8
 end of the e and w drain to the done header on the output pins        3
@@ -613,19 +635,19 @@ edge, in the first cycle that its credits allow. No bench runs two copies
 leaving reset together.
 
 A reset of a neighbor alone shows only as its ready falling. The copy
-empties that edge's local queue, complete packets included, drops the packet
-in progress and discards flits up to the next header, and the cut sets the
-flag that the done packet reports. It clears its credits towards that
-neighbor and sends nothing there. The transmitter drops nothing: a packet
-that it was sending waits and is finished once credits return, and the
-neighbor discards its rest as flits outside a packet. Relayed packets for
-that edge wait in the relay queue, and relayed flits that had already left
-the receiver before the ready fell are still sent. When both ready levels
-are high again and those flits have left, the receiver grants eight credits
-and traffic resumes. Records or halo sums lost in a cut packet are not sent
-again. A copy that misses expected halo sums therefore stays in its drain
-and sends no done, and the chip recovers by resetting the copies of that
-timestep.
+empties that edge's local and waiting queues, complete packets included,
+drops the packet in progress and discards flits up to the next header. When
+this drops a packet in progress or queued flits, it sets the cut flag that
+the done packet reports. It clears its credits towards that neighbor and
+sends nothing there. The transmitter drops nothing: a packet that it was
+sending waits and is finished once credits return, and the neighbor discards
+its rest as flits outside a packet. Relayed packets for that edge wait in
+the relay queue, and relayed flits that had already left the receiver before
+the ready fell are still sent. When both ready levels are high again and
+those flits have left, the receiver grants eight credits and traffic
+resumes. Records or halo sums lost in a cut packet are not sent again. A
+copy that misses expected halo sums therefore stays in its drain and sends
+no done, and the chip recovers by resetting the copies of that timestep.
 
 Clocking
 --------
@@ -706,11 +728,13 @@ Link ports
 ~~~~~~~~~~
 
 Link ports have input and output delays of 375 ps towards the abutted
-neighbor. Sign-off then allows each side 534 ps inside the copy, but two
-abutted copies only close if the output path of one plus the input path of
-the other fit the 909 ps left after uncertainty. So we treat the 375 ps as
-the budget inside the copy too. Every link port is a flop with only buffers
-between it and the pin. At global route (run 021) the input paths keep at
+neighbor. Two abutted copies only close if the output path of one plus the
+input path of the other fit the 909 ps left after uncertainty, so each copy
+keeps its own side within 375 ps as well. The function mode's constraints
+therefore put 534 ps of input and output delay on every link port, and
+sign-off checks the 375 ps left inside each copy (937 - 28 - 534). Every
+link port is a flop with only buffers between it and the pin. At global
+route (run 021), with 375 ps outside the ports, the input paths keep at
 least 226 ps of setup slack at SS and the n and s outputs 135 ps, while the
 e and w outputs, which drive the wire across the tile, miss by up to 21.5
 ps. The n and s pins lie at the ends of the spine. The e and w pins lie
@@ -1031,15 +1055,24 @@ so the top sets the shift time at about 87 us a load.
 Verification
 ------------
 
-The benches measure the rates against these goals. The measured figures are
-those of the top bench on the RTL described here.
+The top bench measures two rates against these goals. The goals apply at
+C = 2, the setting built, and the benches run at that setting alone.
 
-================================================  ======  ==============  ========
-figure                                            ideal   goal            measured
-================================================  ======  ==============  ========
-dense workload, edges per kcycle                  889     at least 870    871
-sparse workload, pairs per kcycle                 8,000   at least 7,800  7,870
-================================================  ======  ==============  ========
+================================================  ======  ==============
+figure                                            ideal   goal
+================================================  ======  ==============
+dense workload, edges per kcycle                  889     at least 870
+sparse workload, pairs per kcycle                 8,000   at least 7,800
+================================================  ======  ==============
+
+The dense workload has 256 home particles spread uniformly over one cell of
+4,096 units in x, y and z, and 128 halo records from each neighbor in the
+same cell. The column pitches are 4,096 and the cutoff lies above every
+distance. The neighbors' halo sums arrive on their links at full rate from
+1,000 cycles after the start header. The sparse workload has 256 home
+particles in two cells of 125 and 131 and 128 halo records from each
+neighbor in the same two cells, in counts that are not multiples of eight,
+so groups cross cell boundaries. About 1% of its pairs are accepted.
 
 Both rates are taken from the start command's header to the done packet's
 header, so the time around the walk counts against them. The start takes 16
@@ -1050,14 +1083,16 @@ word of the longer region, so with full halo regions the time outside the
 walk comes to about 290 cycles. In the sparse run that is 288 of its 24,979
 cycles, and the walk itself tests about 7,960 pairs per kcycle.
 
-The dense run keeps the arrays busy through the walk because the feeder's
-lanes take turns, so the records that every tile rejects, such as the
-whole s halo, are spread among the accepted ones and the FIFOs never run
-dry for long. Each tile still loses about 1,100 of the walk's 79,300
-cycles to waiting for credits, while halo sums from the links take the
-scatter-add first, and the time outside the walk costs 288 more. The dense
-goal is met by a single edge per kcycle, so any further loss in the walk or
-the drain shows at once.
+The sparse goal is met. The dense goal is missed, and its figure stands in
+the sign-off pending list. Each tile accepts different records, so the
+broadcast stops whenever one tile's FIFO holds 6 edges, while the other
+tiles' FIFOs run dry. The halo sums that arrive during the walk also take
+scatter-add cycles from the tiles' results.
+
+At C = 1 the dense goal scales with the frame to 461 edges per kcycle. The
+sparse goal stays at 7,800, because the broadcast tests eight pairs per
+cycle at any C and the sparse workload's edges, about one per tile in 100
+cycles, stay well below the array's one edge per frame of 17 cycles.
 
 Two Murphi models check the protocols, and the review findings with the run
 or test that covers each are in *Strathspey-EMT design review*.
