@@ -256,14 +256,16 @@ halo node packets are also stored by every copy that relays them. A reply
 over as many copies as the request crossed. Node records are moved into
 the receiving copy's frame by the column pitch of their arrival edge.
 
-A packet that a copy cannot take in its present phase moves into that edge's
-waiting queue of eight flits and returns its credits, so the halo sums and
-relayed packets behind it go on. Flits that must wait beyond those eight
-stay in the local queue with their credits, and once eight flits are held
-there the channel stops, relayed packets included. The chip's schedule
-therefore sends a copy nothing beyond eight flits that its present phase
-cannot take. Packet formats, the configuration registers, latencies and the
-order of events are in *Strathspey-EMT interface*, sections *Links*, *Packet
+A packet that a copy cannot take in its present phase moves into that
+edge's waiting queue of eight flits and returns its credits, so the halo
+sums and relayed packets behind it go on. Later commands, configuration and
+node packets on that edge follow it there and keep their order, while halo
+sums never wait in it. Flits that must wait beyond those eight stay in the
+local queue with their credits, and once eight flits are held there the
+channel stops, relayed packets included. The chip's schedule therefore
+sends a copy nothing beyond eight flits that its present phase cannot take.
+Packet formats, the configuration registers, latencies and the order of
+events are in *Strathspey-EMT interface*, sections *Links*, *Packet
 header*, *Macro configuration registers*, *Timestep* and *Where requests
 meet*.
 
@@ -274,9 +276,9 @@ The chip drives each timestep with command packets to every copy. A command
 to a copy k copies in from the array's edge leaves with hop count k - 1 and
 a return hop count equal to it, so its reply comes back to the edge. A
 command is taken only while the copy is idle and no node packet is in
-progress on any of its links. A packet that arrives earlier waits in its
-link's waiting queue, where halo sums pass it, within the eight flits
-allowed under Link protocol.
+progress on any of its links. A command or configuration packet that
+arrives in another phase waits in its link's waiting queue, where halo sums
+pass it, within the eight flits allowed under Link protocol.
 
 ====  ==================================================  ==================================================
 step  packets                                             the chip waits for

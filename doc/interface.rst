@@ -319,15 +319,17 @@ the fifth edge after its last reset edge, sends its first credit pulse on
 the eighth and can send its first flit on the tenth.
 
 **Waiting queue.** Each link also has a waiting queue of eight flits beside
-its local queue, outside the credit window. A packet that the macro cannot
-take when its header reaches the head of the local queue (see Timestep)
-moves into the waiting queue flit by flit as its flits arrive. Each flit
-moved frees its place in the local queue and returns its credit like any
-freed flit. Halo-sum packets never enter the waiting queue, so they pass a
-packet that waits. When the waiting queue is full, the next flit that must
-wait stays in the local queue with its credit, and the channel stops,
-relayed packets included, once eight flits are held there. A packet that
-can be taken at once never passes through the waiting queue.
+its local queue, outside the credit window. A command, configuration or
+node packet whose header reaches the head of the local queue in a phase
+that does not take its class, or while the waiting queue holds a flit,
+moves into the waiting queue flit by flit as its flits arrive (see
+Timestep). Each flit moved frees its place in the local queue and returns
+its credit like any freed flit. Halo-sum packets never enter the waiting
+queue, so they pass a packet that waits. When the waiting queue is full,
+the next flit that must wait stays in the local queue with its credit, and
+the channel stops, relayed packets included, once eight flits are held
+there. A packet that can be taken at once never passes through the waiting
+queue.
 
 **Framing.** A header flit starts a packet. A header that arrives before the
 previous packet's payload is complete ends that packet early (a cut packet),
@@ -431,14 +433,19 @@ after a command or configuration header reaches the head of an edge's local
 or waiting queue, no new node packet is started on any edge, so the header
 is taken once the node packets in progress have ended.
 
-A command, configuration packet or node packet (home or halo) that cannot
-be taken when its header reaches the head of its edge's local queue moves
-into that edge's waiting queue (see Links). While the waiting queue holds
-any flit, every later packet of those classes on that edge follows it
-there, so they keep their arrival order per edge. The packet at the head of
-the waiting queue is taken under the same rules, and before any packet of
-those classes in the local queue. Halo-sum packets are taken from the local
-queue alone, so they pass every packet that waits.
+A command or configuration packet whose header reaches the head of its
+edge's local queue while the macro is not idle moves into that edge's
+waiting queue (see Links), and so does a node packet (home or halo) that
+reaches it outside the idle, clear and send phases. While the waiting queue
+holds any flit, every later packet of those classes on that edge follows it
+there, so they keep their arrival order per edge. Only the phase and the
+waiting queue decide this. A packet that waits only for the command grant,
+for node packets in progress, for a waiting command, for the force unit
+(begin) or for queued stores (start) stays at the head of the local queue,
+because each of those waits ends by itself. The packet at the head of the
+waiting queue is taken under the same rules, and before any packet of those
+classes in the local queue. Halo-sum packets are taken from the local queue
+alone, so they pass every packet that waits.
 
 1. **begin** clears the home count, the halo region tables, the sent and
    received halo-sum counts and the status flags, and clears the six force
@@ -454,30 +461,35 @@ queue alone, so they pass every packet that waits.
    in the idle, clear and send phases and wait in every other phase. A node
    packet with count 0 changes nothing.
 3. **send** makes the macro send records to its neighbors. It scans the
-   regions in the order home, n, e, s, w, one cell per cycle, and it opens
-   every run slot of every halo region in turn, one per cycle, whether the
-   region is a source or not. For each source region in the mask, for each
-   run of that region and for each cell of the run that holds records, in
-   order, one node packet with destination halo, the source region, the
+   regions in the order home, n, e, s, w. Home takes one cycle to open and,
+   when it is a source, one cycle for each of its 16 cells. A halo region
+   that is a source opens its run slots in order, one cycle each, and
+   passes the 16 cells of each valid run one per cycle. It ends at its
+   first slot that holds no run, and a region that is not a source ends at
+   its first slot, in one cycle. For each source region in the mask, for
+   each run of that region and for each cell of the run that holds records,
+   in order, one node packet with destination halo, the source region, the
    cell, the base index of its first record and the record count goes to
    every edge in the link mask. For a halo region the base index is that
    record's index in this copy's region (128 + i for the i-th record of
-   stack 1, see Halo runs), which the halo sums for the region need. Its hop
-   and return hop counts are the command's record hop count (0 or 1). The
-   edges of the mask send the same flits in step, and a flit moves on only
-   when every edge of the mask has taken it. A link mask of 0 sends nothing.
-   The command ends when the scan has ended and every packet has left, so a
-   send that finds no records stays busy for its whole scan. The macro
-   counts, per edge, the records sent times (hop count + 1), which is the
-   number of halo sums it expects back on that edge, at most 65,535 per edge
-   and timestep. Loading must finish before send, because a record stored
-   into a region while a send of that region runs may be missed. When the
-   send header is on an idle macro's input pins in cycle j, the first node
-   packet header is on the output pins in cycle j + 10 + k, or later while
-   stores are still queued. k counts the cells that the scan passes before
-   the first that holds records (16 for each run, and for home when it is a
-   source) and the halo run slots that it opens up to that record's (ten
-   each for n and s, four each for e and w).
+   stack 1, see Halo runs), which the halo sums for the region need. Its
+   hop and return hop counts are the command's record hop count (0 or 1).
+   The edges of the mask send the same flits in step, and a flit moves on
+   only when every edge of the mask has taken it. A link mask of 0 sends
+   nothing. The command ends when the scan has ended and every packet has
+   left, so a send that finds no records stays busy for its whole scan. The
+   macro counts, per edge, the records sent times (hop count + 1), which is
+   the number of halo sums it expects back on that edge, at most 65,535 per
+   edge and timestep. Loading must finish before send, because a record
+   stored into a region while a send of that region runs may be missed.
+   When the send header is on an idle macro's input pins in cycle j, the
+   first node packet header is on the output pins in cycle j + 10 + k, or
+   later while stores are still queued. k is the cell of the first record
+   sent within its run, plus 16 when home is a source but holds no records,
+   plus 1, 2, 3 or 4 when that record lies in region n, e, s or w, because
+   the scan spends one cycle on every halo region before it and one on the
+   record's run slot. Home records that start in cell c give j + 10 + c,
+   and records of region e alone that start in cell c give j + 12 + c.
 4. **start** runs the compute phase. It is taken only when every queued
    record has been stored. The home particles are taken in groups of eight
    in stored order (indices 8g to 8g + 7, the last group possibly shorter).
@@ -488,7 +500,8 @@ queue alone, so they pass every packet that waits.
    other record is. The compute phase ends when the scatter-add has written
    one home sum for every home particle. With a home count of 0 it ends 9
    cycles after the start header is on the input pins, and the header of
-   the first n or s drain packet is on the output pins 17 cycles after it.
+   the first n or s drain packet is on the output pins 17 cycles after the
+   start header.
 5. **Drain.** The macro sends the halo sums of regions n and s, one halo-sum
    packet per run on the run's edge in run order, then waits until every
    halo sum it expects on edges n and s has been added. It then sends the
@@ -568,8 +581,8 @@ store into a region during a send of that region       the send may miss the rec
 commands on two edges in one cycle                     round-robin per packet; order is free
 home node packets on two edges                         whole packets, round-robin; order is free
 command waiting while node packets arrive              packets in progress end; no new one starts
-configuration or node packet during compute            waits in the waiting queue until the macro is idle
-command during a timestep                              waits in the waiting queue until the macro is idle
+command or configuration packet while not idle         waits in the waiting queue until the macro is idle
+node packet outside the idle, clear and send phases    waits in the waiting queue until the macro is idle
 halo sum behind a waiting packet on one link           passes it; the waiting packet keeps its place
 halo sum during the clear of begin                     waits in the local queue
 halo sum for a region being drained or read out        waits in the local queue until that read ends

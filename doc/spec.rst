@@ -52,9 +52,9 @@ are then complete and can be read out.
 Main figures
 ------------
 
-=====================================  =========================================
+=====================================  ===============================================
 quantity                               figure
-=====================================  =========================================
+=====================================  ===============================================
 clock                                  1.067 GHz, 937 ps
 home particles                         up to 256 in up to 16 cells
 halo regions                           n, e, s, w, 128 records each
@@ -73,9 +73,10 @@ force memories                         6 of 128 x 64, one read and one write por
 scan chains                            18
 macro outline                          350 x 350 um
 tile outline                           125.712 x 79.92 um
-cells at synthesis                     about 36,000 per tile, about 73,000 in the top
-cells as routed                        about 454,000
-=====================================  =========================================
+flops in the top                       22,132, from the RTL
+cells at synthesis                     36,282 per tile, 72,579 in the top (run 026)
+cells as routed                        about 454,000 (run 026)
+=====================================  ===============================================
 
 Rates and array width
 ---------------------
@@ -102,14 +103,22 @@ designed here.
 
 The design came out much larger than the plan's estimate of 233,000 cells,
 and mostly for reasons other than the array. At C = 2 the tile synthesizes
-to about 36,000 cells (36,282 in run 026). The top synthesizes to about
-73,000 cells of its own (72,579 in run 026), where the first estimate of
-17,000 left out the 17,408 flops of its storage. Most of those lie in the
-eight result buffers of the force unit, the four links with about 1,330
-flops each, and the cell tables of the halo runs. The top's size limit is
-therefore 73,000 cells at synthesis. Once routed, with scan, the clock trees,
-hold buffers, repair and taps, the macro holds about 454,000 cells (8 x
-43,344 + 106,907 in run 026), fill and decap aside.
+to about 36,000 cells (36,282 in run 026). The top synthesized to 72,579
+cells of its own in run 026, where the first estimate of 17,000 left out
+the 17,408 flops of its storage, and its size limit of 73,000 cells at
+synthesis was set from that count. The link waiting queues and the halo run
+tables with ten runs on n and s came after run 026. A count of the present
+RTL (Yosys coarse synthesis, with the link buffers mapped to flops and the
+tiles and SRAMs as black boxes) gives the top 22,132 flops: 5,424 in the
+force unit, most of them in its eight result buffers, 5,161 in the region
+tables, most of them in the cell tables of the 28 halo runs, 1,342 in each
+of the four links, 555 in each link's waiting queue and 1,249 in the
+feeder. The waiting queues hold 2,220 of these, and the ten-run tables hold
+about 2,200 more than tables of four runs per region did, with about 430
+more in the feeder's run lanes. The synthesized cell count of the present
+RTL is given in the README. Once routed, with scan, the clock trees, hold
+buffers, repair and taps, the macro of run 026 holds about 454,000 cells (8
+x 43,344 + 106,907), fill and decap aside.
 
 No choice of C brings the macro near 233,000. C = 1 saves about 5,000
 cells per tile and still leaves about 310,000, while it gives only 471
@@ -449,18 +458,18 @@ goes first. A halo node packet is also delivered locally at every copy that
 it passes, and a reserved packet type is discarded at any hop count.
 
 A receiver hands each local flit to the top one cycle after its input
-register. A packet that the top cannot take yet must not hold the local
-queue, because the halo sums behind it on the same link would stop with it
-while the drain waits for exactly those sums. Such a packet moves into the
-link's waiting queue of eight flits, which lies outside the credit window,
-so its flits return their credits and the halo sums pass it. The rules are
-given in *Strathspey-EMT interface*, sections *Links* and *Timestep*. Once
-the waiting queue is full, flits that must wait stay in the local queue
-with their credits, and the channel stops, relayed packets included, once
-eight flits are held. The chip's schedule therefore sends a copy nothing
-that its present phase cannot take, beyond what fits in eight flits. A
-packet that is taken at once never passes through the waiting queue and
-gains no latency.
+register. A packet that the present phase does not take must not hold the
+local queue, because the halo sums behind it on the same link would stop
+with it while the drain waits for exactly those sums. Such a packet moves
+into the link's waiting queue of eight flits, which lies outside the credit
+window, so its flits return their credits and the halo sums pass it. The
+rules are given in *Strathspey-EMT interface*, sections *Links* and
+*Timestep*. Once the waiting queue is full, flits that must wait stay in
+the local queue with their credits, and the channel stops, relayed packets
+included, once eight flits are held. The chip's schedule therefore sends a
+copy nothing that its present phase cannot take, beyond what fits in eight
+flits. A packet that is taken at once never passes through the waiting
+queue and gains no latency.
 
 Memories
 ~~~~~~~~
@@ -511,11 +520,14 @@ readout         readout, only when idle      the forces packet has left
 Node packets are stored in the idle, clear and send phases. Commands and
 configuration packets are taken only when idle and while no node packet is
 in progress on any link, and a command that waits stops new node packets
-from the next cycle. A packet that waits does so in its link's waiting
-queue, so the halo-sum packets behind it are not held up. Home node packets,
-commands and configuration packets from different links run one whole packet
-at a time, round-robin. The sequencer's own steps take fixed times on an
-idle macro.
+from the next cycle. A packet that its phase does not take waits in its
+link's waiting queue, so the halo-sum packets behind it are not held up.
+The waits that end by themselves, for the command grant, for node packets
+in progress, for a waiting command, for the force unit or for queued
+stores, are spent at the head of the local queue. Home node packets,
+commands and configuration packets from different links run one whole
+packet at a time, round-robin. The sequencer's own steps take fixed times
+on an idle macro.
 
 ====================================================================  ======
 from the cycle of one event to the cycle of the next                  cycles
@@ -803,13 +815,13 @@ The top gates six units near the root of their trees, ahead of the buffers
 that balance them to the tiles, so those buffers stop with the unit: the
 link dispatch with the position arbiter, the region tables, the send
 engine, the force unit with the two packet engines, the feeder and the
-spine. A
-unit's gate opens on the unit's own activity and stays open for a linger
-of 1 to 8 cycles, so every valid and credit register of the unit is back at
-zero before its clock stops. The link units, the sequencer, the command
-arbiter and the transmit selection run on the free clock, and the links'
-queue entries and the result-buffer entries load through gates of their
-own. Every gate's test enable is ``scan_en``.
+spine. A unit's gate opens on the unit's own activity and stays open for a
+linger of 1 to 8 cycles, so every valid and credit register of the unit is
+back at zero before its clock stops. The link units, the waiting queues,
+the sequencer, the command arbiter and the transmit selection run on the
+free clock, and the entries of the links' queues, of the waiting queues and
+of the result buffers load through gates of their own. Every gate's test
+enable is ``scan_en``.
 
 Because a unit's gate is clocked several hundred picoseconds before the
 unit's registers, its enable comes straight from a register on the free
@@ -818,28 +830,32 @@ opens one cycle after its wake and closes one cycle after its linger ends.
 All work in the top starts from a flit in a link input register, which
 reaches the link's local queue one cycle later, or from the sequencer
 leaving idle, which only a command taken from a local queue does. The
-region tables wake on link traffic (a flit in an input register, a local
-queue not empty, or a dispatch unit active) and the other five units also
-while the sequencer is not idle. An assertion in every gate checks in each
-bench run that the gate is open in every cycle in which its unit's activity
-is high.
+region tables wake on link traffic (a flit in an input register, a local or
+waiting queue not empty, or a dispatch unit active) and the other five
+units also while the sequencer is not idle. A packet held in a waiting
+queue keeps the dispatch gate open, because a change of phase can release
+it in any cycle. An assertion in every gate checks in each bench run that
+the gate is open in every cycle in which its unit's activity is high.
 
 The region-table words are registers with a load enable, not words behind
-gates of their own. Their gates would sit on the table's gated branch, about
-200 ps ahead of the registers that decode the loads, and the header match
-that decides a load does not fit in what is left of the cycle (run 012).
-The send engine's packet queue loads its two entries through enable
-multiplexers for the same reason: its push waits on the 256-way select of a
-cell's end from the run tables, and behind entry gates it missed by about
-100 ps at global route (run 019).
+gates of their own. Their gates would sit on the table's gated branch,
+about 200 ps ahead of the registers that decode the loads, and the header
+match that decides a load does not fit in what is left of the cycle (run
+012). The send engine's packet queue loads its two entries through enable
+multiplexers for the same reason: its push waits on the select of one
+cell's end among the 28 runs of 16 cell ends in the run tables, and behind
+entry gates it missed by about 100 ps at global route (run 019).
 
-The header match compares a header with copies of the last run's fields
-rather than with the run words. The region tables keep the last run's source
-region, return distance, end (base plus count) and last cell in registers of
-their own, which are loaded and counted along with the last run's words. The
-match then needs no four-way select of the last run and no adder for its
-end, which lay on the loads of a run's cell ends when they missed setup by
-50.2 ps at global route (run 022).
+The header match compares a header with copies of the fields of each
+stack's last run rather than with the run words. For the last run of each
+stack the region tables keep its source region, end (base plus count),
+count and last cell in registers of their own, and for stack 1 also its
+return distance (stack 0 holds return distance 0 only). The copies are
+loaded and counted along with the last run's words, and the header's stack
+picks one set at the end. The match then needs no select of the last run
+among the region's ten or four and no adder for its end, which lay on the
+loads of a run's cell ends when they missed setup by 50.2 ps at global
+route (run 022).
 
 Those loads still set the pace once the copies were in, because all 128
 cell-end registers of a run hang on the header match. When run 024 placed

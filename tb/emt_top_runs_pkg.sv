@@ -275,15 +275,49 @@ package emt_top_runs_pkg;
       end
     endfunction
 
-    // send command; the neighbors keep what they receive
+    // Send command; the neighbors keep what they receive. The first node header leaves 10 + k cycles after the
+    // send header, k being its cell plus its region code, plus 16 when home is a source that holds no records,
+    // since the scan spends a cycle on every halo region before the record's and one on the record's run.
     task command_send(int link_code, int link_mask, int source_mask, int hop);
       emt_packet packet;
+      emt_packet expected;
+      emt_packet first;
+      emt_link_agent agent;
+      int scan;
       packet = make_packet(send_header(0, 0, link_mask, source_mask, hop));
       model.send(packet);
+      agent = null;
+      for (int l = LINK_W; l >= LINK_N; l--) begin
+        if (link_mask[l - 1] && model.outbox[l].size() > 0) begin
+          agent = link[l];
+          expected = model.outbox[l].items[0];
+        end
+      end
+      if (agent != null) begin
+        scan = int'(expected.header[19:16]) + header_region(expected.header);
+        if (source_mask[0] && header_region(expected.header) != REGION_HOME)
+          scan += 16;
+        agent.received.delete();
+        agent.keep_received = 1;
+      end
       keep_neighbor_packets();
       expect_outbox();
       link[link_code].send(packet);
       wait_quiet(20000, "send command");
+
+      // latency of the first node header
+      if (agent != null) begin
+        first = null;
+        foreach (agent.received[p])
+          if (first == null && agent.received[p].header == expected.header)
+            first = agent.received[p];
+        assert (first != null && first.flit_cycle[0] == packet.flit_cycle[0] + 10 + scan)
+        else bench_error($sformatf("link %s: send at cycle %0d, first node header at %0d, expected %0d (k = %0d)",
+                                   agent.name, packet.flit_cycle[0], (first == null) ? -1 : first.flit_cycle[0],
+                                   packet.flit_cycle[0] + 10 + scan, scan));
+        agent.keep_received = 0;
+        agent.received.delete();
+      end
     endtask
 
     // A neighbor answers every record it received with one halo sum from each copy that stored it, all
@@ -374,12 +408,41 @@ package emt_top_runs_pkg;
       end
     endtask
 
+    // With no home particle the first n or s drain header leaves 17 cycles after the start header.
     task command_start(int link_code, int return_hop, output int cycles);
       emt_packet start;
       emt_packet done;
+      emt_link_agent agent;
+      int first_sum;
+      bit empty_home;
+      empty_home = (model.home_count() == 0) &&
+                   (model.halo[LINK_N].runs.size() > 0 || model.halo[LINK_S].runs.size() > 0);
+      for (int l = LINK_N; l <= LINK_S && empty_home; l += 2) begin
+        agent = link[l];
+        agent.received.delete();
+        agent.keep_received = 1;
+      end
       launch_start(link_code, return_hop, start);
       wait_quiet(400000, "compute phase");
       done = link[link_code].last_of_type[TYPE_DONE];
+
+      // first drain header after a start on an empty home region
+      if (empty_home) begin
+        first_sum = -1;
+        for (int l = LINK_N; l <= LINK_S; l += 2) begin
+          agent = link[l];
+          foreach (agent.received[p])
+            if (header_type(agent.received[p].header) == TYPE_HALO_SUM &&
+                agent.received[p].flit_cycle[0] > start.flit_cycle[0] &&
+                (first_sum < 0 || agent.received[p].flit_cycle[0] < first_sum))
+              first_sum = agent.received[p].flit_cycle[0];
+          agent.keep_received = 0;
+          agent.received.delete();
+        end
+        assert (first_sum == start.flit_cycle[0] + 17)
+        else bench_error($sformatf("empty home region: start at cycle %0d, first drain header at %0d, expected %0d",
+                                   start.flit_cycle[0], first_sum, start.flit_cycle[0] + 17));
+      end
       cycles = done.flit_cycle[0] - start.flit_cycle[0];
       $display("cycle %0d: done after %0d cycles, %0d groups, %0d edges, %0d pairs tested", bench_cycle, cycles,
                model.groups, model.edges, model.pairs_tested);
@@ -1412,6 +1475,8 @@ package emt_top_runs_pkg;
     task run_idle();
       int cycles;
       emt_packet packet;
+      emt_packet clearing;
+      emt_packet forces;
       network_local();
       tick(3000);
 
@@ -1441,6 +1506,28 @@ package emt_top_runs_pkg;
       end
       expect_outbox();
       wait_quiet(5000, "readouts after idle");
+
+      // A readout on the input pins 136 cycles after begin's meets an idle macro (12 cycles to the forces
+      // header), and one a cycle earlier takes a cycle more.
+      for (int offset = 135; offset <= 136; offset++) begin
+        clearing = make_packet(common_header(TYPE_BEGIN, 0, 0));
+        deliver(LINK_N, clearing);
+        while (clearing.flit_cycle.size() == 0)
+          tick(1);
+        while (bench_cycle < clearing.flit_cycle[0] + offset - 1)
+          tick(1);
+        packet = make_packet(common_header(TYPE_READOUT, 0, 0));
+        model.readout(LINK_E, packet);
+        expect_outbox();
+        link[LINK_E].send(packet);
+        wait_quiet(5000, "readout after begin");
+        forces = link[LINK_E].last_of_type[TYPE_FORCES];
+        assert (packet.flit_cycle[0] == clearing.flit_cycle[0] + offset &&
+                forces.flit_cycle[0] == packet.flit_cycle[0] + ((offset == 136) ? 12 : 13))
+        else bench_error($sformatf("begin at cycle %0d, readout at %0d, forces at %0d, expected %0d", clearing.flit_cycle[0],
+                                   packet.flit_cycle[0], forces.flit_cycle[0],
+                                   clearing.flit_cycle[0] + offset + ((offset == 136) ? 12 : 13)));
+      end
     endtask
 
     // Eleven timesteps with idle gaps, including two hazards at the end of compute: the last group loads
