@@ -378,3 +378,66 @@ its best figure and what limits it, here and in the sign-off pending list.
      - A dispatch leaves its packet when its link stops being live.
      - the 2 x 2 array bench (``make array-bench``, in CI) since commit
        09c6c1d
+   * - CL-13
+     - A readout (or any command, configuration or node packet) that
+       arrives during compute waits at the head of its link's local queue,
+       the halo sums behind it fill the link's eight flits, and the copy
+       waits in its drain for exactly those sums, so it never sends done.
+     - high
+     - Each link has an eight-flit waiting queue outside the credit
+       window. A packet that its phase cannot take moves there, later
+       packets of those classes follow it, and halo sums pass it.
+     - ``+test=done_wait`` (a readout ahead of the w sums, then a
+       configuration, a home node and a halo node packet ahead of sums) and
+       ``+test=config`` (flit 15 taken before done, flit 16 after); both
+       failed on the design before the change (no done after 60,000
+       cycles); the link model in ``make model``
+   * - CL-14
+     - With record hop count 1 the documented schedule gives an n or s
+       region more than four runs (the neighbor's forwarded e and w runs
+       and the relayed copy's packets, interleaved packet by packet on the
+       link), so records are dropped and their owners never send done.
+     - high
+     - Each halo region fills stack 0 (return distance 0) upward and stack
+       1 downward and extends the last run of the packet's own stack; n and
+       s hold ten runs and e and w four, and the record hop count is 0 or
+       1. Forwarded records carry their region index, 128 + i in stack 1.
+     - ``+test=boundary`` (the schedule with h = 1, own and relayed
+       packets mixed at random) and ``+test=timesteps`` (eleven runs on n,
+       five on w); both failed before the change (run-table flag, a
+       forwarded base of 8 for 128); ``make proofs`` for both stacks
+   * - CL-15
+     - A halo-sum word index of 512 or more wrapped to the start of its
+       region and was added there.
+     - high
+     - The dispatch keeps the index in 10 bits and discards 256 and more.
+     - ``+test=same_particle`` (base 255 count 300 into home; bases 120,
+       253 and 255 into a halo region), which changed 43 home words before
+       the change
+   * - CL-16
+     - The valid, credit and ready inputs of every link passed a reset gate
+       before their flops (12 of 272 link pins), and the floorplan check
+       walked through any cell, so it could not fail on it.
+     - medium
+     - The three registers take their pins with no reset; every use is
+       masked by live. The floorplan check and a netlist check pass only
+       buffers between a link pin and its register.
+     - ``make link-ports`` in CI (12 gated bits on the earlier RTL, its
+       own bad cases fail); the floorplan check on the next layout
+   * - CL-17
+     - Sign-off gave each link port 375 ps outside, so each copy could
+       spend 534 ps inside, and two abutted copies 1,068 ps across a link
+       against 909 ps.
+     - high
+     - Link ports take 534 ps outside in function and in the flow, so
+       sign-off holds each copy to 375 ps inside.
+     - sign-off's slack check on the next routed top; not yet run
+   * - CL-18
+     - The dense rate was measured on a workload built so that every tile
+       takes the same edges; on particles spread through their cells the
+       rate is far lower.
+     - medium
+     - None in the design; the specification's *Verification* section
+       states the workload, and the miss is listed.
+     - ``+test=dense``: 593 edges per kcycle against 870 (listed in
+       signoff/pending)

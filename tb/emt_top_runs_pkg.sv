@@ -2176,6 +2176,7 @@ package emt_top_runs_pkg;
       emt_packet forces;
       emt_packet packet;
       emt_packet waiting[5];
+      emt_packet stray[2];
       emt_packet first_sum;
       emt_packet last_sum[5];
       link_work work;
@@ -2201,7 +2202,19 @@ package emt_top_runs_pkg;
       sum_delay[LINK_W] = 50;
       first_sum = side[LINK_W].pending_sums[0];
       last_sum[LINK_W] = side[LINK_W].pending_sums[$];
+
+      // A done and a forces packet on n during compute are discarded at once and set the unexpected flag, so
+      // done reports it. Neither may wait for the macro like a command.
+      stray[0] = make_packet(done_header(0, 0, 0, 0, 0));
+      stray[1] = make_packet(forces_header(0, 2));
+      packet = stray[1];
+      packet.payload.push_back(random_force());
+      packet.payload.push_back(random_force());
+      foreach (stray[k])
+        void'(model.receive(LINK_N, stray[k]));
       launch_start(LINK_E, 0, start);
+      foreach (stray[k])
+        send_later(LINK_N, stray[k], 20, 0, epoch);
       clear_delays();
       model.readout(LINK_W, readout);
       expect_outbox();
@@ -2211,6 +2224,9 @@ package emt_top_runs_pkg;
       assert (done != null && done.flit_cycle[0] > start.flit_cycle[0] && last_sum[LINK_W].flit_cycle.size() > 0 &&
               done.flit_cycle[0] > last_sum[LINK_W].flit_cycle[$])
       else bench_error("no done on e after the halo sums that followed the waiting readout on w");
+      assert (done != null && done.header[51] && stray[1].flit_cycle.size() > 0 &&
+              stray[1].flit_cycle[0] < done.flit_cycle[0])
+      else bench_error("done on e does not report the done and forces packets that arrived on n during compute");
       assert (forces != null && done != null && readout.flit_cycle.size() > 0 &&
               forces.flit_cycle[0] > readout.flit_cycle[0] && forces.flit_cycle[0] > done.flit_cycle[0])
       else bench_error("no forces packet on w after done for the waiting readout");
@@ -2261,6 +2277,111 @@ package emt_top_runs_pkg;
         command_readout(LINK_W, 0);
     endtask
 
+    // Halo node packets that arrive during compute wait in the waiting queues of n and e, the one on n filling all
+    // eight entries. On e a second one stops after two of its five records, and the first halo sum on e cuts it
+    // while it waits. After done they are stored, and a send of regions n and e shows every record they carried.
+    task waiting_records_forwarded();
+      emt_packet start;
+      emt_packet done;
+      emt_packet waiting[5];
+      emt_packet packet;
+      emt_packet stray;
+      emt_packet cut;
+      make_local(32, 12, 5, 3);
+      command_begin(LINK_W);
+      load_workload(LINK_W);
+      wait_taken(20000, "loads");
+      command_send(LINK_W, 4'b1111, 5'b00001, 0);
+      make_all_sums(8);
+      waiting[LINK_N] = make_packet(node_header(0, 0, 0, REGION_HOME, 9, 40, 7));
+      waiting[LINK_E] = make_packet(node_header(0, 0, 0, REGION_HOME, 11, 60, 3));
+      cut = make_packet(node_header(0, 0, 0, REGION_HOME, 12, 70, 5));
+      for (int p = 0; p < 3; p++) begin
+        packet = (p < 2) ? waiting[LINK_N + p] : cut;
+        for (int k = 0; k < header_count(packet.header); k++)
+          packet.payload.push_back(random_record(-HALF, HALF - 1, -HALF, HALF - 1, -32768 + 4096 * 9,
+                                                 -32768 + 4096 * 13));
+      end
+
+      // The model stores the two records sent, and done reports the cut.
+      cut.payload = cut.payload[0:1];
+      cut.cut_after = 2;
+      model.flag_cut = 1;
+      add_compute_packet(LINK_N, waiting[LINK_N], 20);
+      add_compute_packet(LINK_E, waiting[LINK_E], 20);
+      add_compute_packet(LINK_E, cut, 24);
+      for (int l = LINK_N; l <= LINK_W; l++)
+        sum_delay[l] = 200;
+
+      // A reserved type on n just ahead of the waiting packet is discarded and sets the unexpected flag. It must
+      // neither wait nor hold up the sums behind it.
+      stray = make_packet(common_header(12, 0, 0));
+      for (int k = 0; k < 3; k++)
+        stray.payload.push_back(rng.word());
+      void'(model.receive(LINK_N, stray));
+      launch_start(LINK_W, 0, start);
+      send_later(LINK_N, stray, 10, 0, epoch);
+      clear_delays();
+      wait_settled(60000, "timestep with halo node packets waiting on n and e");
+      done = link[LINK_W].last_of_type[TYPE_DONE];
+      assert (done != null && done.header[51] && stray.flit_cycle.size() > 0 &&
+              stray.flit_cycle[0] < done.flit_cycle[0])
+      else bench_error("done on w does not report the reserved packet that arrived on n during compute");
+      for (int l = LINK_N; l <= LINK_E; l++)
+        assert (done != null && done.flit_cycle[0] > start.flit_cycle[0] && waiting[l].flit_cycle.size() > 0 &&
+                waiting[l].flit_cycle[$] < done.flit_cycle[0])
+        else bench_error($sformatf("halo node packet on %s did not arrive during compute", link_name(l)));
+      assert (done != null && done.header[48] && cut.flit_cycle.size() == 3 &&
+              cut.flit_cycle[2] < done.flit_cycle[0])
+      else bench_error("done on w does not report the packet cut in the waiting queue of e during compute");
+
+      // the stores of the waiting packets end before the send
+      tick(200);
+      command_send(LINK_W, 4'b0100, 5'b00110, 0);
+    endtask
+
+    // Each halo region takes 100 records into stack 0 and then 40 into stack 1, of which 28 fit, and a packet that
+    // would open a third run finds the region full. The drain shows the runs as stored, and done the overflow.
+    task region_full_both_stacks();
+      emt_packet start;
+      emt_packet done;
+      logic [63:0] records[$];
+      int cells[$];
+      int sizes[3] = '{100, 40, 2};
+      int return_hops[3] = '{0, 1, 0};
+      int bases[3] = '{0, 0, 200};
+      clear_workload();
+      for (int k = 0; k < 8; k++) begin
+        work_home.push_back(random_record(-HALF, HALF - 1, -HALF, HALF - 1, -32768, -32768 + 4095));
+        work_home_cell.push_back(0);
+      end
+      command_begin(LINK_S);
+      load_home(LINK_S, work_home, work_home_cell, 64);
+      for (int l = LINK_N; l <= LINK_W; l++)
+        for (int p = 0; p < 3; p++) begin
+          records.delete();
+          cells.delete();
+          for (int k = 0; k < sizes[p]; k++) begin
+            records.push_back(random_record(-HALF, HALF - 1, -HALF, HALF - 1, -32768 + 4096 * 15, 32767));
+            cells.push_back(15);
+          end
+          load_halo(l, records, cells, REGION_HOME, bases[p], 0, return_hops[p], 128);
+        end
+      wait_taken(5000, "loads past the size of every halo region");
+      for (int l = LINK_N; l <= LINK_W; l++)
+        assert (model.halo[l].records.size() == 128 && model.halo[l].runs.size() == 2)
+        else bench_error($sformatf("model: region %s holds %0d records in %0d runs", link_name(l),
+                                   model.halo[l].records.size(), model.halo[l].runs.size()));
+      launch_start(LINK_S, 0, start);
+      wait_settled(20000, "timestep with full halo regions");
+      done = link[LINK_S].last_of_type[TYPE_DONE];
+      assert (done != null && done.flit_cycle[0] > start.flit_cycle[0] && done.header[49])
+      else bench_error("no done with the overflow flag after every halo region took 142 records");
+      if (done != null && done.flit_cycle[0] > start.flit_cycle[0])
+        $display("cycle %0d: done after %0d cycles with every halo region full across both stacks", bench_cycle,
+                 done.flit_cycle[0] - start.flit_cycle[0]);
+    endtask
+
     task run();
       tick(8);
       bench_reset_n = 1;
@@ -2271,6 +2392,7 @@ package emt_top_runs_pkg;
         "same_particle": begin
           run_same_particle();
           sum_index_limits();
+          region_full_both_stacks();
         end
         "boundary": begin
           run_boundary();
@@ -2285,6 +2407,7 @@ package emt_top_runs_pkg;
         "done_wait": begin
           run_done_wait();
           sums_behind_waiting_packets();
+          waiting_records_forwarded();
         end
         "workload": begin
           rng = new(64'd99);
