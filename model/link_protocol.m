@@ -7,6 +7,10 @@
 -- credits and ready levels take exactly the cycles that the design takes.
 const
   BUFFER_FLITS: 2;
+
+  -- 1 gives C a waiting queue beside its local queue, 0 is the one-queue
+  -- local stream, on which a waiting packet blocks the halo sums behind it
+  WAITING_QUEUE: 1;
   READY_DELAY: 3;
   PACKETS_IN_FLIGHT: 10;
 
@@ -21,8 +25,9 @@ type
   owner_t: enum { IDLE, RELAYED, LOCAL };
   frame_t: enum { OUTSIDE, INSIDE };
 
-  -- A header carries kind, hop and length. A payload flit carries its index,
-  -- and a halo record also the number of translations applied to it.
+  -- Every flit carries its packet's kind and length, a header also its hop
+  -- count, and a payload flit its index. A halo record also counts the
+  -- translations applied to it.
   flit_t: record
     valid: boolean;
     head: boolean;
@@ -34,10 +39,12 @@ type
     translations: 0 .. 2;
   end;
 
+  -- A stale entry outlived a ready fall at C, which only the checker marks
   entry_t: record
     flit: flit_t;
     dual: boolean;
     last: boolean;
+    stale: boolean;
   end;
 
   queue_t: record
@@ -64,6 +71,16 @@ type
     to_relay: boolean;
     translate: boolean;
     local: queue_t;
+    waiting: queue_t;
+    divert: boolean;
+  end;
+
+  -- C's macro: the phase and the packet that its dispatch is taking
+  stream_t: enum { NONE, FROM_LOCAL, FROM_WAITING };
+
+  macro_t: record
+    busy: boolean;
+    taking: stream_t;
   end;
 
   -- B's relay between its A-edge unit and its C-edge unit
@@ -107,6 +124,8 @@ type
     c_rx: receiver_t;
     sink_b: sink_t;
     sink_c: sink_t;
+    macro_c: macro_t;
+    sum_owed: boolean;
   end;
 
 var
@@ -197,6 +216,14 @@ begin
   receiver.out_credit := false;
   clear_frame(receiver);
   clear_queue(receiver.local);
+  clear_queue(receiver.waiting);
+  receiver.divert := false;
+end;
+
+procedure reset_macro(var macro: macro_t);
+begin
+  macro.busy := false;
+  macro.taking := NONE;
 end;
 
 procedure reset_relay(var relay: relay_t);
@@ -233,6 +260,7 @@ begin
   case C:
     reset_receiver(next.c_rx);
     clear_sink(next.sink_c);
+    reset_macro(next.macro_c);
   end;
 end;
 
@@ -246,10 +274,10 @@ begin
   flit.source := copy;
   flit.index := source.index;
   flit.head := source.index = 0;
+  flit.kind := source.kind;
+  flit.length := source.length;
   if source.index = 0 then
-    flit.kind := source.kind;
     flit.hop := source.hop;
-    flit.length := source.length;
   elsif source.kind = HALO then
     flit.translations := 0;
   end;
@@ -370,6 +398,7 @@ begin
     local_write := next.to_local;
     relay_write := next.to_relay;
     local_entry.flit := flit;
+    local_entry.stale := false;
     local_entry.dual := local_write & relay_write;
     relay_entry := local_entry;
     if relay_write then
@@ -390,6 +419,7 @@ begin
   local_write := now.to_local;
   relay_write := now.to_relay;
   local_entry.flit := flit;
+  local_entry.stale := false;
   local_entry.dual := local_write & relay_write;
   relay_entry := local_entry;
   if relay_write then
@@ -442,6 +472,124 @@ begin
   credits := now.credits + (now.in_credit ? 1 : 0) - (sent ? 1 : 0);
   assert credits <= BUFFER_FLITS "sender holds more credits than the receiver's buffer";
   next.credits := credits;
+end;
+
+-- Whether C's phase can take a packet. Commands and node packets wait while
+-- the macro computes and drains, and halo sums are taken at any time.
+function phase_takes(flit: flit_t; macro: macro_t): boolean;
+begin
+  return flit.kind = DATA | !macro.busy;
+end;
+
+function ends_packet(flit: flit_t): boolean;
+begin
+  return flit.head ? flit.length = 0 : flit.index = flit.length;
+end;
+
+-- C's local stream with its waiting queue, and the macro's dispatch. A
+-- packet of a class that may wait and is not taken at once moves flit by
+-- flit into the waiting queue, and later ones follow it while it holds any
+-- flit. Halo sums stay in the local queue and pass them.
+procedure stream_c(var next: world_t; now: world_t; take: boolean; live: boolean; var freed: 0 .. 4);
+var
+  local: boolean;
+  waiting: boolean;
+  head: flit_t;
+  divert: boolean;
+  taking: stream_t;
+  from: stream_t;
+  flit: flit_t;
+  moved: boolean;
+begin
+  local := now.c_rx.local.count > 0;
+  waiting := now.c_rx.waiting.count > 0;
+  head := now.c_rx.local.entry[0].flit;
+  divert := now.c_rx.divert;
+  taking := now.macro_c.taking;
+
+  -- a header at the local head ends the packet still moving into the waiting queue
+  if local & head.head then
+    divert := false;
+  end;
+
+  -- packet in progress cut by a new header, or with nothing more to come
+  if taking = FROM_LOCAL & local & head.head then
+    taking := NONE;
+  end;
+  if taking = FROM_WAITING & (waiting ? now.c_rx.waiting.entry[0].flit.head : !divert) then
+    taking := NONE;
+  end;
+
+  -- dispatch
+  from := NONE;
+  if take then
+    if taking != NONE then
+      if taking = FROM_WAITING & waiting then
+        from := FROM_WAITING;
+      elsif taking = FROM_LOCAL & local then
+        from := FROM_LOCAL;
+      end;
+    elsif waiting & phase_takes(now.c_rx.waiting.entry[0].flit, now.macro_c) then
+      from := FROM_WAITING;
+    elsif local & !divert then
+      if !head.head | head.kind = DATA then
+        from := FROM_LOCAL;
+      elsif !waiting & phase_takes(head, now.macro_c) then
+        from := FROM_LOCAL;
+      end;
+    end;
+  end;
+
+  if from != NONE then
+    assert from = FROM_WAITING | !head.head | head.kind = DATA | !waiting "packet that may wait passed one in the waiting queue";
+    if from = FROM_WAITING then
+      assert !now.c_rx.waiting.entry[0].stale "flit from before a reset taken after it";
+      flit := now.c_rx.waiting.entry[0].flit;
+      pop(next.c_rx.waiting);
+    else
+      assert !now.c_rx.local.entry[0].stale "flit from before a reset taken after it";
+      flit := head;
+      pop(next.c_rx.local);
+      freed := freed + 1;
+    end;
+    deliver(next.sink_c, flit, C);
+    if flit.kind = DATA & !flit.head then
+      next.macro_c.busy := false;
+    end;
+    taking := ends_packet(flit) ? NONE : from;
+  end;
+
+  -- waiting queue
+  moved := false;
+  if WAITING_QUEUE = 1 & local & from != FROM_LOCAL & now.c_rx.waiting.count < BUFFER_FLITS then
+    moved := head.head ? head.kind != DATA : divert;
+  end;
+  if moved then
+    assert head.kind != DATA "halo sum moved into the waiting queue";
+    pop(next.c_rx.local);
+    freed := freed + 1;
+    push(next.c_rx.waiting, now.c_rx.local.entry[0]);
+    divert := !ends_packet(head);
+  end;
+
+  next.c_rx.divert := divert;
+  next.macro_c.taking := taking;
+  if !live then
+    clear_queue(next.c_rx.local);
+    clear_queue(next.c_rx.waiting);
+    next.c_rx.divert := false;
+    next.macro_c.taking := NONE;
+
+    -- checker: whatever is still queued came before the ready fall
+    for i: 0 .. BUFFER_FLITS - 1 do
+      if i < next.c_rx.local.count then
+        next.c_rx.local.entry[i].stale := true;
+      end;
+      if i < next.c_rx.waiting.count then
+        next.c_rx.waiting.entry[i].stale := true;
+      end;
+    end;
+  end;
 end;
 
 procedure tick(reset_a: boolean; reset_b: boolean; reset_c: boolean; take_b: boolean; take_c: boolean);
@@ -620,14 +768,8 @@ begin
   end;
   receive(next.c_rx, now.c_rx, live, local_write, local_entry, unused_write, unused_entry, unused_cut, discarded);
   freed := discarded ? 1 : 0;
-  if take_c & now.c_rx.local.count > 0 then
-    deliver(next.sink_c, now.c_rx.local.entry[0].flit, C);
-    freed := freed + 1;
-    pop(next.c_rx.local);
-  end;
-  if !live then
-    clear_queue(next.c_rx.local);
-  elsif local_write then
+  stream_c(next, now, take_c, live, freed);
+  if live & local_write then
     push(next.c_rx.local, local_entry);
   end;
   account(next.c_rx, now.c_rx, live, freed, true);
@@ -652,7 +794,8 @@ begin
   return !world.source_a.active & !world.source_b.active
        & !world.a_tx.out.valid & !world.b_rx.in.valid & world.b_rx.local.count = 0
        & !world.relay.bus.flit.valid & world.relay.queue.count = 0
-       & !world.b_tx.out.valid & !world.c_rx.in.valid & world.c_rx.local.count = 0;
+       & !world.b_tx.out.valid & !world.c_rx.in.valid & world.c_rx.local.count = 0
+       & world.c_rx.waiting.count = 0;
 end;
 
 -- Every link back to its state after the first grant
@@ -663,7 +806,8 @@ begin
        & world.a_tx.credits = BUFFER_FLITS & world.b_tx.credits = BUFFER_FLITS
        & world.b_rx.granted & world.c_rx.granted
        & world.b_rx.owed = 0 & world.c_rx.owed = 0
-       & world.relay.outstanding = 0 & world.relay.owner = IDLE;
+       & world.relay.outstanding = 0 & world.relay.owner = IDLE
+       & !world.macro_c.busy & !world.sum_owed;
 end;
 
 -- Once the links are quiet, every packet made since the last reset has
@@ -690,34 +834,78 @@ begin
   end;
 end;
 
--- Sources start packets between clock edges
-ruleset kind: kind_t; hop: 0 .. 1; length: 0 .. 2 do
+-- Flits on their way to C's macro of a class that may wait there: A's halo
+-- node packets and commands, both sent with hop count 1
+function unfit(): 0 .. 6 * BUFFER_FLITS + 4;
+var
+  count: 0 .. 6 * BUFFER_FLITS + 4;
+begin
+  count := 0;
+  if world.source_a.active & world.source_a.kind != DATA then
+    count := count + world.source_a.length - world.source_a.index + 1;
+  end;
+  if world.a_tx.out.valid & world.a_tx.out.kind != DATA then
+    count := count + 1;
+  end;
+  if world.b_rx.in.valid & world.b_rx.in.kind != DATA then
+    count := count + 1;
+  end;
+  if world.relay.bus.flit.valid & world.relay.bus.flit.kind != DATA then
+    count := count + 1;
+  end;
+  if world.b_tx.out.valid & world.b_tx.out.kind != DATA then
+    count := count + 1;
+  end;
+  if world.c_rx.in.valid & world.c_rx.in.kind != DATA then
+    count := count + 1;
+  end;
+  for i: 0 .. BUFFER_FLITS - 1 do
+    if i < world.relay.queue.count & world.relay.queue.entry[i].flit.kind != DATA then
+      count := count + 1;
+    end;
+    if i < world.c_rx.local.count & world.c_rx.local.entry[i].flit.kind != DATA then
+      count := count + 1;
+    end;
+    if i < world.c_rx.waiting.count then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- The chip sends a copy no more flits that its phase cannot take than its
+-- waiting queue holds. The model assumes this of A, and C starts to compute
+-- only when the flits on their way already fit.
+function within_rule(extra: 1 .. 3): boolean;
+begin
+  return !world.macro_c.busy | unfit() + extra <= BUFFER_FLITS;
+end;
+
+-- Sources start packets between clock edges. A sends halo node packets and
+-- commands, both with hop count 1, so every one of them reaches C.
+ruleset kind: kind_t do
   rule "A starts a packet"
     chaos
     & !world.source_a.active
-    & (kind = HALO -> hop = 1 & length = 2)
-    & (kind = DATA -> length = 1)
-    & (kind = COMMAND -> hop = 1 & length = 0)
+    & kind != DATA
+    & within_rule(kind = HALO ? 3 : 1)
   ==>
   begin
     clear_source(world.source_a);
     world.source_a.active := true;
     world.source_a.kind := kind;
-    world.source_a.hop := hop;
-    world.source_a.length := length;
+    world.source_a.hop := 1;
+    world.source_a.length := kind = HALO ? 2 : 0;
     world.source_a.index := 0;
-    if hop = 0 | kind = HALO then
+    if kind = HALO then
       count_packet(A_TO_B);
     end;
-    if hop = 1 then
-      count_packet(A_TO_C);
-    end;
+    count_packet(A_TO_C);
   end;
 endruleset;
 
-rule "B starts a packet"
-  chaos & !world.source_b.active
-==>
+-- B sends the halo sum that C's macro waits for
+procedure start_sum();
 begin
   clear_source(world.source_b);
   world.source_b.active := true;
@@ -725,14 +913,37 @@ begin
   world.source_b.hop := 0;
   world.source_b.length := 1;
   world.source_b.index := 0;
+  world.sum_owed := false;
   count_packet(B_TO_C);
+end;
+
+rule "B starts a packet"
+  chaos & !world.source_b.active & world.sum_owed
+==>
+begin
+  start_sum();
+end;
+
+-- C starts to compute and then waits in its drain for a halo sum from B. The
+-- start command leaves no packet at the dispatch, and the link is up. To
+-- keep the state count down, the waiting queue is empty, no reset has come
+-- since the links were last quiet, and no copy is reset while C computes.
+rule "C computes"
+  chaos & !dirty & !world.macro_c.busy & unfit() <= BUFFER_FLITS
+  & world.macro_c.taking = NONE & world.c_rx.waiting.count = 0
+  & world.ready[B] = READY_DELAY & world.b_tx.in_ready
+  & world.ready[C] = READY_DELAY & world.c_rx.in_ready & world.c_rx.granted
+==>
+begin
+  world.macro_c.busy := true;
+  world.sum_owed := true;
 end;
 
 -- One clock edge, with a copy in reset and the local streams taking or not
 ruleset reset_a: boolean; reset_b: boolean; reset_c: boolean; take_b: boolean; take_c: boolean do
   rule "clock"
     chaos
-    & (reset_a ? 1 : 0) + (reset_b ? 1 : 0) + (reset_c ? 1 : 0) <= 1
+    & (reset_a ? 1 : 0) + (reset_b ? 1 : 0) + (reset_c ? 1 : 0) <= (world.macro_c.busy ? 0 : 1)
     & !(reset_b & take_b) & !(reset_c & take_c)
   ==>
   begin
@@ -756,6 +967,9 @@ rule "drain clock"
   !chaos & !quiet()
 ==>
 begin
+  if world.sum_owed & !world.source_b.active then
+    start_sum();
+  end;
   tick(false, false, false, true, true);
   settle();
 end;
@@ -775,6 +989,7 @@ begin
     in_flight[flow] := 0;
   end;
   dirty := false;
+  world.sum_owed := false;
   reset_copy(world, A);
   reset_copy(world, B);
   reset_copy(world, C);
