@@ -73,16 +73,19 @@ proc balance_add {line cell x y} {
   lappend ::balance_line($line) $buffer
 }
 
+# A trial buffer is taken out through the network editor, so that the parasitics estimate follows. Destroyed in
+# odb, it left the estimator with the old net, and the next estimate stopped with EST-0104 (run 033).
 proc balance_remove {line} {
   set buffer [lindex $::balance_line($line) end]
   set ::balance_line($line) [lrange $::balance_line($line) 0 end-1]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+  set input [[[$buffer findITerm A] getNet] getName]
+  set output [[[$buffer findITerm Y] getNet] getName]
   foreach inst [balance_loads $line] {
-    [$inst findITerm A] connect $input
+    disconnect_pin $output [get_pins [$inst getName]/A]
+    connect_pin $input [get_pins [$inst getName]/A]
   }
+  delete_instance [$buffer getName]
+  delete_net $output
 }
 
 set ::balance_line(top) {}
