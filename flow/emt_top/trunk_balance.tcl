@@ -73,8 +73,13 @@ proc balance_add {line cell x y} {
   lappend ::balance_line($line) $buffer
 }
 
-# A trial buffer is taken out through the network editor, so that the parasitics estimate follows. Destroyed in
-# odb, it left the estimator with the old net, and the next estimate stopped with EST-0104 (run 033).
+# Each round inserts one buffer and tries the cells of the list on it by swapping its master. A buffer that helps
+# nothing is taken out through the network editor. In run 033 a trial buffer inserted and taken out for each cell
+# stopped the tree step with EST-0104 at the next estimate.
+proc balance_swap {line cell} {
+  replace_cell [get_cells [[lindex $::balance_line($line) end] getName]] $cell
+}
+
 proc balance_remove {line} {
   set buffer [lindex $::balance_line($line) end]
   set ::balance_line($line) [lrange $::balance_line($line) 0 end-1]
@@ -104,11 +109,11 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
   set line [expr {$miss > 0 ? "tiles" : "top"}]
+  balance_add $line [lindex $balance_cells 0] $x $y
   set best {}
   foreach cell $balance_cells {
-    balance_add $line $cell $x $y
+    balance_swap $line $cell
     lassign [balance_means $tile_latency] trial_top trial_tile trial_pins
-    balance_remove $line
     set trial_miss [expr {$trial_top - $trial_tile - $balance_target}]
     puts [format "Trunk balance: round %d, %s ahead of the %s would give top lag %+.1f ps" $round $cell $line \
       [expr {$trial_top - $trial_tile}]]
@@ -117,9 +122,10 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   if {abs([lindex $best 1]) >= abs($miss)} {
+    balance_remove $line
     break
   }
-  balance_add $line [lindex $best 0] $x $y
+  balance_swap $line [lindex $best 0]
   lassign [balance_means $tile_latency] top tile pins
   puts [format "Trunk balance: round %d, %s ahead of the %s, top's registers at %.1f ps, tiles' at %.1f ps" $round \
     [lindex $best 0] $line $top $tile]
