@@ -6,7 +6,8 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 build=${1:?usage: check_ports.sh BUILD_DIR [NETLIST]}
 netlist=${2:-}
-platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+[ -d "$platform" ] || { echo "link ports: FAIL, no ASAP7 platform at $platform"; exit 1; }
 mkdir -p "$build"
 
 if [ -n "$netlist" ]; then
