@@ -42,3 +42,5 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 030,2026-12-25,emt_top,5_1_grt_030b,-23.4,-776,2.8,0,,,85243,575d4f2
 030,2026-12-25,emt_top,5_1_grt_030d,8.2,0,4.8,0,,,85126,96debf7
 031,2026-12-25,emt_top,6_final_flow_report,-30.1,-755.7,-13.1,0,0,97077,,96debf7
+033,2026-12-26,emt_tile,signoff,10.4,0,5.8,0,0,5771,,f98df79
+033,2026-12-26,emt_top,3_place,-559.1,-103600.2,,,,100403,116310,4bc5bb3
