@@ -25,6 +25,7 @@ module emt_link #(
   output logic        local_head,
   output logic [63:0] local_data,
   output logic [3:0]  local_return_hops,
+  output logic [3:0]  local_class,
   input  logic        local_ready,
 
   input  logic        transmit_valid,
@@ -110,6 +111,7 @@ module emt_link #(
     .local_head        (local_head),
     .local_data        (local_data),
     .local_return_hops (local_return_hops),
+    .local_class       (local_class),
     .local_ready       (local_ready),
     .relay_valid       (relay_out_valid),
     .relay_head        (relay_out_head),

@@ -20,6 +20,7 @@ module emt_link_receiver #(
   output logic        local_head,
   output logic [63:0] local_data,
   output logic [3:0]  local_return_hops,
+  output logic [3:0]  local_class,
   input  logic        local_ready,
 
   output logic        relay_valid,
@@ -55,6 +56,21 @@ module emt_link_receiver #(
   assign flit_halo = (flit_type == PKT_NODE) && !flit_data[12];
   assign flit_counted = (flit_type == PKT_NODE) || (flit_type == PKT_HALO_SUM) || (flit_type == PKT_CONFIG) || (flit_type == PKT_FORCES);
   assign flit_count = flit_counted ? flit_data[36:28] : 9'd0;
+
+  // The class of a header is decoded as it is written, so the waiting queue and the dispatch take it from the local
+  // queue's head without a type compare. It reads {serial, halo sum, node, command}, and means nothing for payload.
+  function automatic logic [3:0] header_class(logic [63:0] data);
+    logic command;
+    logic node;
+
+    command = (data[3:0] >= PKT_CONFIG) && (data[3:0] <= PKT_READOUT);
+    node = (data[3:0] == PKT_NODE);
+    return {command || (node && data[12]), data[3:0] == PKT_HALO_SUM, node, command};
+  endfunction
+
+  logic [3:0] flit_class;
+
+  assign flit_class = header_class(flit_data);
 
   // framing state
   logic       packet_open;
@@ -146,21 +162,21 @@ module emt_link_receiver #(
   end
 
   // local queue
-  logic [BUFFER_FLITS-1:0][65:0] queue_entry;
-  logic [65:0]                   write_entry;
+  logic [BUFFER_FLITS-1:0][69:0] queue_entry;
+  logic [69:0]                   write_entry;
   logic [2:0]                    write_pointer;
   logic [2:0]                    read_pointer;
   logic [3:0]                    queue_count;
   logic                          local_pop;
   logic                          local_dual;
 
-  assign write_entry = {flit_head, relay_write, flit_head ? flit_data : payload_data};
+  assign write_entry = {flit_head, relay_write, flit_class, flit_head ? flit_data : payload_data};
 
   // Each entry loads on its own gated clock, so the storage needs no hold multiplexer.
   for (genvar slot = 0; slot < BUFFER_FLITS; slot++) begin : g_entry
     logic        entry_write;
     logic        entry_clk;
-    logic [65:0] entry;
+    logic [69:0] entry;
 
     assign entry_write = local_write && (write_pointer == 3'(slot));
 
@@ -179,22 +195,22 @@ module emt_link_receiver #(
   end
 
   // The region tables decode the head flit's low fields into the load enables of their run words. We read those
-  // bits through a one-hot copy of the read pointer, whose bits each select 39 bits. With the binary pointer
-  // alone, one pointer bit fanned out to the whole 66-bit multiplexer and began the top's worst setup path.
+  // bits and the class through a one-hot copy of the read pointer, whose bits each select 43 bits. With the binary
+  // pointer alone, one pointer bit fanned out to the whole 66-bit multiplexer and began the top's worst setup path.
   localparam int DECODED_BITS = 37;
   logic [BUFFER_FLITS-1:0]  read_select;
-  logic [DECODED_BITS+1:0]  front_decoded;
+  logic [DECODED_BITS+5:0]  front_decoded;
 
   always_comb begin
     front_decoded = '0;
     for (int slot = 0; slot < BUFFER_FLITS; slot++) begin
-      front_decoded = front_decoded | ({(DECODED_BITS + 2){read_select[slot]}}
-                                       & {queue_entry[slot][65:64], queue_entry[slot][DECODED_BITS-1:0]});
+      front_decoded = front_decoded | ({(DECODED_BITS + 6){read_select[slot]}}
+                                       & {queue_entry[slot][69:64], queue_entry[slot][DECODED_BITS-1:0]});
     end
   end
 
   assign local_valid = rst_n && (queue_count != 4'd0);
-  assign {local_head, local_dual} = front_decoded[DECODED_BITS+1:DECODED_BITS];
+  assign {local_head, local_dual, local_class} = front_decoded[DECODED_BITS+5:DECODED_BITS];
   assign local_data = {queue_entry[read_pointer][63:DECODED_BITS], front_decoded[DECODED_BITS-1:0]};
   assign local_return_hops = local_data[11:8] - local_data[7:4];
   assign local_pop = local_valid && local_ready;
@@ -299,6 +315,8 @@ module emt_link_receiver #(
   // protocol checks
   a_flit_before_grant: assert property (@(posedge clk) disable iff (!rst_n) !accept || granted);
   a_read_select_one_hot: assert property (@(posedge clk) disable iff (!rst_n) read_select == (BUFFER_FLITS'(1) << read_pointer));
+  a_class_follows_type: assert property (@(posedge clk) disable iff (!rst_n)
+                                         !(local_valid && local_head) || (local_class == header_class(local_data)));
   a_local_overflow: assert property (@(posedge clk) disable iff (!rst_n) !local_write || (queue_count < 4'(BUFFER_FLITS)));
   a_owed_within_buffer: assert property (@(posedge clk) disable iff (!rst_n) owed <= 4'(BUFFER_FLITS));
   a_relay_within_buffer: assert property (@(posedge clk) disable iff (!rst_n) relay_outstanding <= 4'(BUFFER_FLITS));

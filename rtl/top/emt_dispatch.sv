@@ -1,7 +1,7 @@
 // Packet dispatch for one link's local receive stream.
-// Headers are decoded straight from the stream's head flit and taken only when their class may proceed. A packet
-// that waits for a later phase stands in the link's waiting queue, and one that waits only briefly stays at the head
-// of the stream. Node records pass a store register on their way to the position memory,
+// Headers are taken only when their class may proceed, and the class comes decoded from the link's local queue. A
+// packet that waits for a later phase stands in the link's waiting queue, and one that waits only briefly stays at
+// the head of the stream. Node records pass a store register on their way to the position memory,
 // halo-sum words pass a register on their way to the force unit, and command, configuration and home node packets
 // run one at a time under a grant from the command arbiter.
 module emt_dispatch
@@ -16,6 +16,7 @@ module emt_dispatch
   input  logic        local_valid,
   input  logic        local_head,
   input  logic [63:0] local_data,
+  input  logic [3:0]  local_class,
   output logic        local_ready,
 
   // phase controls
@@ -96,10 +97,15 @@ module emt_dispatch
   assign header_type = local_data[3:0];
   assign header_count = local_data[36:28];
   assign header_home = local_data[12];
-  assign is_node = (header_type == PKT_NODE);
-  assign is_sum = (header_type == PKT_HALO_SUM);
-  assign is_command = (header_type >= PKT_CONFIG) && (header_type <= PKT_READOUT);
-  assign is_serial = is_command || (is_node && header_home);
+  assign {is_serial, is_sum, is_node, is_command} = local_class;
+
+  a_class_follows_type: assert property (@(posedge clk) disable iff (!rst_n)
+                                         !(local_valid && local_head && !in_packet)
+                                         || ((is_node == (header_type == PKT_NODE))
+                                             && (is_sum == (header_type == PKT_HALO_SUM))
+                                             && (is_command == ((header_type >= PKT_CONFIG)
+                                                                && (header_type <= PKT_READOUT)))
+                                             && (is_serial == (is_command || (is_node && header_home)))));
 
   always_comb begin
     if (is_serial)

@@ -150,10 +150,6 @@ module emt_sequencer
 
   // The phases alone decide whether a packet at a local queue's head goes to its waiting queue. Every other
   // condition below ends by itself.
-  assign command_phase = (state == STATE_IDLE);
-  assign node_phase = (state == STATE_IDLE) || (state == STATE_CLEAR_SETTLE) || (state == STATE_CLEARING)
-                   || (state == STATE_SENDING);
-
   assign command_ok = command_phase && command_waiting && (grant == 4'd0) && (node_in_progress == 4'd0);
   assign node_allowed = node_phase && !command_waiting;
 
@@ -204,7 +200,101 @@ module emt_sequencer
   assign north_south_complete = (awaited[0][16] || (awaited[0] == '0)) && (awaited[2][16] || (awaited[2] == '0));
   assign east_west_complete = (awaited[1][16] || (awaited[1] == '0)) && (awaited[3][16] || (awaited[3] == '0));
 
-  // sequencer
+  // next state
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      STATE_IDLE: begin
+        if (command_valid) begin
+          case (command_type)
+            PKT_BEGIN:   state_next = STATE_CLEAR_SETTLE;
+            PKT_SEND:    state_next = STATE_SENDING;
+            PKT_START:   state_next = STATE_COMPUTE;
+            PKT_READOUT: state_next = STATE_READOUT_SETTLE;
+            default:     state_next = STATE_IDLE;
+          endcase
+        end
+      end
+      STATE_CLEAR_SETTLE: begin
+        if (guard_done && !force_busy)
+          state_next = STATE_CLEARING;
+      end
+      STATE_CLEARING: begin
+        if (guard_done && !clear_busy)
+          state_next = STATE_IDLE;
+      end
+      STATE_SENDING: begin
+        if (guard_done && !send_busy)
+          state_next = STATE_IDLE;
+      end
+      STATE_COMPUTE: begin
+        if (guard_done && !feeder_walking && (home_sums >= home_count))
+          state_next = STATE_NS_SETTLE;
+      end
+      STATE_NS_SETTLE: begin
+        if (settled)
+          state_next = STATE_NS_DRAIN;
+      end
+      STATE_NS_DRAIN: begin
+        if (guard_done && !drain_busy)
+          state_next = STATE_NS_WAIT;
+      end
+      STATE_NS_WAIT: begin
+        if (north_south_complete)
+          state_next = STATE_EW_SETTLE;
+      end
+      STATE_EW_SETTLE: begin
+        if (settled)
+          state_next = STATE_EW_DRAIN;
+      end
+      STATE_EW_DRAIN: begin
+        if (guard_done && !drain_busy)
+          state_next = STATE_EW_WAIT;
+      end
+      STATE_EW_WAIT: begin
+        if (east_west_complete)
+          state_next = STATE_DONE;
+      end
+      STATE_DONE: begin
+        if (guard_done && !drain_busy)
+          state_next = STATE_IDLE;
+      end
+      STATE_READOUT_SETTLE: begin
+        if (settled)
+          state_next = STATE_READOUT;
+      end
+      STATE_READOUT: begin
+        if (guard_done && !drain_busy)
+          state_next = STATE_IDLE;
+      end
+      default: begin
+        state_next = STATE_IDLE;
+      end
+    endcase
+  end
+
+  // The waiting queues' phases are registered from the next state, so their divert and head selection start at
+  // flops. They equal the decode of the present state in every cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_phase <= 1'b1;
+      node_phase <= 1'b1;
+    end else begin
+      command_phase <= (state_next == STATE_IDLE);
+      node_phase <= (state_next == STATE_IDLE) || (state_next == STATE_CLEAR_SETTLE)
+                 || (state_next == STATE_CLEARING) || (state_next == STATE_SENDING);
+    end
+  end
+
+  a_command_phase: assert property (@(posedge clk) disable iff (!rst_n) command_phase == (state == STATE_IDLE));
+  a_node_phase: assert property (@(posedge clk) disable iff (!rst_n)
+                                 node_phase == ((state == STATE_IDLE) || (state == STATE_CLEAR_SETTLE)
+                                             || (state == STATE_CLEARING) || (state == STATE_SENDING)));
+
+  // Each state is entered with its guard set and its unit started, except the idle state and the two waits for
+  // halo sums.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -222,6 +312,7 @@ module emt_sequencer
       reply_link <= '0;
       reply_hops <= '0;
     end else begin
+      state <= state_next;
       clear_start <= 1'b0;
       feeder_start <= 1'b0;
       send_start <= 1'b0;
@@ -233,117 +324,58 @@ module emt_sequencer
       else if (!guard_done)
         guard <= guard - 1'b1;
 
-      case (state)
-        STATE_IDLE: begin
-          if (command_valid) begin
-            case (command_type)
-              PKT_BEGIN: begin
-                state <= STATE_CLEAR_SETTLE;
-                guard <= 2'd3;
-              end
-              PKT_SEND: begin
-                state <= STATE_SENDING;
-                guard <= 2'd3;
-                send_start <= 1'b1;
-                send_link_mask <= command_header[15:12];
-                send_source_mask <= command_header[20:16];
-                send_hop <= command_header[27:24];
-              end
-              PKT_START: begin
-                state <= STATE_COMPUTE;
-                guard <= 2'd3;
-                feeder_start <= 1'b1;
-                reply_link <= command_link;
-                reply_hops <= command_hops;
-              end
-              PKT_READOUT: begin
-                state <= STATE_READOUT_SETTLE;
-                guard <= 2'd3;
-                reply_link <= command_link;
-                reply_hops <= command_hops;
-              end
-              default: begin
-              end
-            endcase
+      if (state_next != state) begin
+        case (state_next)
+          STATE_CLEAR_SETTLE: begin
+            guard <= 2'd3;
           end
-        end
-        STATE_CLEAR_SETTLE: begin
-          if (guard_done && !force_busy) begin
-            state <= STATE_CLEARING;
+          STATE_CLEARING: begin
             guard <= 2'd3;
             clear_start <= 1'b1;
           end
-        end
-        STATE_CLEARING: begin
-          if (guard_done && !clear_busy)
-            state <= STATE_IDLE;
-        end
-        STATE_SENDING: begin
-          if (guard_done && !send_busy)
-            state <= STATE_IDLE;
-        end
-        STATE_COMPUTE: begin
-          if (guard_done && !feeder_walking && (home_sums >= home_count)) begin
-            state <= STATE_NS_SETTLE;
+          STATE_SENDING: begin
+            guard <= 2'd3;
+            send_start <= 1'b1;
+            send_link_mask <= command_header[15:12];
+            send_source_mask <= command_header[20:16];
+            send_hop <= command_header[27:24];
+          end
+          STATE_COMPUTE: begin
+            guard <= 2'd3;
+            feeder_start <= 1'b1;
+            reply_link <= command_link;
+            reply_hops <= command_hops;
+          end
+          STATE_NS_SETTLE, STATE_EW_SETTLE: begin
             guard <= 2'd3;
           end
-        end
-        STATE_NS_SETTLE: begin
-          if (settled) begin
-            state <= STATE_NS_DRAIN;
+          STATE_NS_DRAIN: begin
             guard <= 2'd3;
             drain_start <= 1'b1;
             drain_east_west <= 1'b0;
           end
-        end
-        STATE_NS_DRAIN: begin
-          if (guard_done && !drain_busy)
-            state <= STATE_NS_WAIT;
-        end
-        STATE_NS_WAIT: begin
-          if (north_south_complete) begin
-            state <= STATE_EW_SETTLE;
-            guard <= 2'd3;
-          end
-        end
-        STATE_EW_SETTLE: begin
-          if (settled) begin
-            state <= STATE_EW_DRAIN;
+          STATE_EW_DRAIN: begin
             guard <= 2'd3;
             drain_start <= 1'b1;
             drain_east_west <= 1'b1;
           end
-        end
-        STATE_EW_DRAIN: begin
-          if (guard_done && !drain_busy)
-            state <= STATE_EW_WAIT;
-        end
-        STATE_EW_WAIT: begin
-          if (east_west_complete) begin
-            state <= STATE_DONE;
+          STATE_DONE: begin
             guard <= 2'd3;
             done_start <= 1'b1;
           end
-        end
-        STATE_DONE: begin
-          if (guard_done && !drain_busy)
-            state <= STATE_IDLE;
-        end
-        STATE_READOUT_SETTLE: begin
-          if (settled) begin
-            state <= STATE_READOUT;
+          STATE_READOUT_SETTLE: begin
+            guard <= 2'd3;
+            reply_link <= command_link;
+            reply_hops <= command_hops;
+          end
+          STATE_READOUT: begin
             guard <= 2'd3;
             readout_start <= 1'b1;
           end
-        end
-        STATE_READOUT: begin
-          if (guard_done && !drain_busy)
-            state <= STATE_IDLE;
-        end
-        default: begin
-          state <= STATE_IDLE;
-        end
-      endcase
+          default: begin
+          end
+        endcase
+      end
     end
   end
 

@@ -81,11 +81,13 @@ module emt_top
   logic [3:0]       receive_head;
   logic [3:0][63:0] receive_data;
   logic [3:0][3:0]  receive_return_hops;
+  logic [3:0][3:0]  receive_class;
   logic [3:0]       receive_ready;
   logic [3:0]       local_valid;
   logic [3:0]       local_head;
   logic [3:0][63:0] local_data;
   logic [3:0][3:0]  local_return_hops;
+  logic [3:0][3:0]  local_class;
   logic [3:0]       local_ready;
   logic [3:0]       transmit_valid;
   logic [3:0]       transmit_head;
@@ -128,6 +130,7 @@ module emt_top
     .local_head          (receive_head[0]),
     .local_data          (receive_data[0]),
     .local_return_hops   (receive_return_hops[0]),
+    .local_class         (receive_class[0]),
     .local_ready         (receive_ready[0]),
     .transmit_valid      (transmit_valid[0]),
     .transmit_head       (transmit_head[0]),
@@ -177,6 +180,7 @@ module emt_top
     .local_head          (receive_head[1]),
     .local_data          (receive_data[1]),
     .local_return_hops   (receive_return_hops[1]),
+    .local_class         (receive_class[1]),
     .local_ready         (receive_ready[1]),
     .transmit_valid      (transmit_valid[1]),
     .transmit_head       (transmit_head[1]),
@@ -226,6 +230,7 @@ module emt_top
     .local_head          (receive_head[2]),
     .local_data          (receive_data[2]),
     .local_return_hops   (receive_return_hops[2]),
+    .local_class         (receive_class[2]),
     .local_ready         (receive_ready[2]),
     .transmit_valid      (transmit_valid[2]),
     .transmit_head       (transmit_head[2]),
@@ -275,6 +280,7 @@ module emt_top
     .local_head          (receive_head[3]),
     .local_data          (receive_data[3]),
     .local_return_hops   (receive_return_hops[3]),
+    .local_class         (receive_class[3]),
     .local_ready         (receive_ready[3]),
     .transmit_valid      (transmit_valid[3]),
     .transmit_head       (transmit_head[3]),
@@ -369,6 +375,7 @@ module emt_top
       .receive_head        (receive_head[link]),
       .receive_data        (receive_data[link]),
       .receive_return_hops (receive_return_hops[link]),
+      .receive_class       (receive_class[link]),
       .receive_ready       (receive_ready[link]),
       .command_phase       (command_phase),
       .node_phase          (node_phase),
@@ -377,6 +384,7 @@ module emt_top
       .stream_head         (local_head[link]),
       .stream_data         (local_data[link]),
       .stream_return_hops  (local_return_hops[link]),
+      .stream_class        (local_class[link]),
       .stream_ready        (local_ready[link]),
       .waiting             (waiting[link]),
       .command_waiting     (waiting_command[link]),
@@ -393,6 +401,7 @@ module emt_top
       .local_valid         (local_valid[link]),
       .local_head          (local_head[link]),
       .local_data          (local_data[link]),
+      .local_class         (local_class[link]),
       .local_ready         (local_ready[link]),
       .node_allowed        (node_allowed),
       .sum_hold            (sum_hold),
