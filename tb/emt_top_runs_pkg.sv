@@ -2340,6 +2340,80 @@ package emt_top_runs_pkg;
       command_send(LINK_W, 4'b0100, 5'b00110, 0);
     endtask
 
+    // A readout on s and a home node packet on e arrive during compute and wait, with the halo sums of s behind
+    // the readout. At idle both headers are in place, and the readout goes first because a waiting command stops
+    // new node packets on every edge, so its forces packet holds the home count from before the node packet.
+    task readout_ahead_of_home_load();
+      emt_packet start;
+      emt_packet done;
+      emt_packet readout;
+      emt_packet load;
+      emt_packet expected;
+      emt_packet forces;
+      emt_packet last_sum;
+      int errors;
+      int count;
+      int differ;
+      errors = bench_errors;
+      make_local(40, 16, 5, 3);
+      command_begin(LINK_W);
+      load_workload(LINK_W);
+      wait_taken(20000, "loads");
+      command_send(LINK_W, 4'b1111, 5'b00001, 0);
+      make_all_sums(8);
+      count = model.home_count();
+      readout = make_packet(common_header(TYPE_READOUT, 0, 0));
+      load = make_packet(node_header(0, 0, 1, REGION_HOME, 15, count, 5));
+      for (int k = 0; k < 5; k++)
+        load.payload.push_back(random_record(-HALF, HALF - 1, -HALF, HALF - 1, -32768 + 4096 * 15, 32767));
+      add_compute_packet(LINK_S, readout, 20);
+      add_compute_packet(LINK_E, load, 24);
+      sum_delay[LINK_S] = 50;
+      last_sum = side[LINK_S].pending_sums[$];
+      launch_start(LINK_W, 0, start);
+      clear_delays();
+      model.readout(LINK_S, readout);
+      expected = model.outbox[LINK_S].items[$];
+      expect_outbox();
+      wait_settled(60000, "timestep with a readout waiting on s and a home node packet waiting on e");
+
+      // both headers waited through compute, and the halo sums of s passed the readout
+      done = link[LINK_W].last_of_type[TYPE_DONE];
+      assert (done != null && done.flit_cycle[0] > start.flit_cycle[0] && last_sum.flit_cycle.size() > 0 &&
+              done.flit_cycle[0] > last_sum.flit_cycle[$] && readout.flit_cycle.size() > 0 &&
+              last_sum.flit_cycle[0] > readout.flit_cycle[0])
+      else bench_error("no done on w after the halo sums that followed the waiting readout on s");
+      assert (done != null && readout.flit_cycle.size() > 0 && load.flit_cycle.size() == 6 &&
+              readout.flit_cycle[0] < done.flit_cycle[0] && load.flit_cycle[5] < done.flit_cycle[0])
+      else bench_error("the readout on s or the home node packet on e did not arrive during compute");
+
+      // forces of the home count before the node packet, word by word
+      forces = link[LINK_S].last_of_type[TYPE_FORCES];
+      if (forces == null || done == null || forces.flit_cycle[0] < done.flit_cycle[0]) begin
+        bench_error("no forces packet on s after done for the waiting readout");
+      end else begin
+        differ = 0;
+        foreach (expected.payload[k])
+          if (k < forces.payload.size() && forces.payload[k] !== expected.payload[k])
+            differ++;
+        assert (header_count(forces.header) == count && forces.payload.size() == count &&
+                expected.payload.size() == count && differ == 0)
+        else bench_error($sformatf("forces on s: %0d words (header %0d), %0d differ, expected %0d %s",
+                                   forces.payload.size(), header_count(forces.header), differ, count,
+                                   "home words from before the node packet on e"));
+      end
+
+      // the node packet is stored after the readout
+      if (bench_errors != errors)
+        return;
+      tick(200);
+      command_readout(LINK_E, 0);
+      forces = link[LINK_E].last_of_type[TYPE_FORCES];
+      assert (forces != null && forces.payload.size() == count + 5)
+      else bench_error($sformatf("forces on e hold %0d words after the home node packet, expected %0d",
+                                 (forces == null) ? -1 : forces.payload.size(), count + 5));
+    endtask
+
     // Each halo region takes 100 records into stack 0 and then 40 into stack 1, of which 28 fit, and a packet that
     // would open a third run finds the region full. The drain shows the runs as stored, and done the overflow.
     task region_full_both_stacks();
@@ -2408,6 +2482,7 @@ package emt_top_runs_pkg;
           run_done_wait();
           sums_behind_waiting_packets();
           waiting_records_forwarded();
+          readout_ahead_of_home_load();
         end
         "workload": begin
           rng = new(64'd99);
