@@ -85,9 +85,46 @@ put a BUFx4_ASAP7_75t_SL ahead of the tiles, and the tiles' registers at 472.4 p
 (tile pins 0.6 ps apart). Timing repair after the tree then started at -448.6 ps and stood at -234.4 ps on
 2,319 endpoints after 1,400 iterations (about 25 minutes), so the step was stopped; it wrote no database.
 
+Second placement: registered front and phase flags
+-------------------------------------------------
+
+Commit 687d644 gives each waiting queue a front register, so that the stream to the dispatch is a 2:1 select
+between two registers, takes the sequencer's phase flags from registers loaded from its next state and stores
+each local queue entry's packet class at write. The bench's runs give the same logs. Placed again from the same
+flow (``make -f flow/Makefile top-place NUM_CORES=10``), it did not help:
+
+=============================  ======================  ======================
+item                           first placement         second placement
+=============================  ======================  ======================
+setup WNS at placement         -559.1 ps               -473.0 ps
+TNS                            -103.6 ns               -133.4 ns
+failing endpoints              1,837                   2,259
+spine utilization              60.5%                   61.7%
+=============================  ======================  ======================
+
+==========================================  =========  =========
+from -> to                                  worst ps   endpoints
+==========================================  =========  =========
+sequencer -> feeder                         -473.0     82
+sequencer -> sequencer                      -472.5     159
+force unit -> force unit                    -387.1     69
+sequencer -> dispatch                       -345.7     3
+link w -> sequencer                         -190.9     3
+waiting queue -> waiting queue              -169.4     2
+send engine -> send engine                  -125.1     74
+sequencer -> region tables                  -114.6     688
+link s -> region tables                     -120.2     360
+==========================================  =========  =========
+
+The worst paths now start at the one node_phase register in the sequencer and run through each link's divert
+and present selection, whose select fans out to 66 multiplexer bits at every link, into the configuration,
+feed and store data registers. The select is no longer deep, but it crosses the spine from the sequencer to
+each link's queues and back. The next step is a phase register beside each link's waiting queue, or a register
+stage between the waiting queue and the dispatch with the documented latencies moved by one cycle; and, for the
+force unit's queue-to-arbiter paths of unchanged RTL, placement guidance in a spine that is now 62% full.
+
 Not run
 -------
 
-The top's global and detailed route, ECO, sign-off and the project's layout checks have not run on the present
-RTL. The fix that follows is in the RTL: a registered front for each waiting queue and phase flags from
-registers, so that the dispatch again decodes from flops.
+The top's tree, global and detailed route, ECO, sign-off and the project's layout checks have not run on the
+present RTL.

@@ -44,3 +44,4 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 031,2026-12-25,emt_top,6_final_flow_report,-30.1,-755.7,-13.1,0,0,97077,,96debf7
 033,2026-12-26,emt_tile,signoff,10.4,0,5.8,0,0,5771,,f98df79
 033,2026-12-26,emt_top,3_place,-559.1,-103600.2,,,,100403,116310,4bc5bb3
+033,2026-12-26,emt_top,3_place_687d644,-473.0,-133434.7,,,,100918,120500,687d644

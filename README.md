@@ -7,128 +7,123 @@ eight copies of one logic-only tile (`emt_tile`) each test one home particle aga
 record and run accepted pairs through an 8-8-8-1 INT8 MLP on a weight-stationary array of 8 x 2 multiply-accumulate
 cells.
 
-![Routed macro, run 031 at 350 x 350 um: eight tiles (blue), SRAMs (orange) and the top's cells (green) in the spine](runs/031-emt_top-routed.png)
+![Placed macro, run 033 at 350 x 350 um: eight tiles (blue), SRAMs (orange) and the top's cells (green) in the spine](runs/033-emt_top-placed.png)
 
-The tile's layout is run 030, built from the files of commit 7db1cb0 at the outline locked at RTL freeze
-(125.712 x 79.92 um), and it is signed off: `signoff run signoff/emt_tile.toml` gives SIGNOFF PASS, last on the
-checkout of commit dd7f523 with the current benches (run 032). The top is not signed off. Its routed layout is
-run 031 (run 030's top with an own clock trunk, routed in detail with no violation in 4 h 51 min), on which the
-sign-off command reads setup -30.1 ps at SS and hold -10.8 ps at FF, with slew and clock slew open and LVS, IR,
-routing, the gate-level bench and the logic checks passing. Run 032 rebuilt the ECO stage so that it routes only
-the nets that its repair changes, with every other wire held, in place of a five-hour route of the whole die. In
-one try on run 031 its two rounds met the stage's margins (setup +10.7 ps at SS, hold +4.3 ps at FF, no slew
-miss) and the sign-off command passed slack, electrical, clocks and the gate-level bench on it, but LVS found 190 shorts:
-the held wires had been read wrongly, so the router did not see them. That layout was discarded and the stage
-is running again with the fault fixed; its sign-off has not run. Sign-off is the machine's `signoff` command,
-which this project needs; only its SIGNOFF PASS counts as signed off. Records: runs/032-top-eco-held-wire-route.rst,
-runs/031-top-detailed-route.rst, runs/030-new-tile-tree-and-top-trunk.rst, runs/029-top-drc-lvs-and-eco-route-on-run-027.rst
-and runs/028-top-signoff-and-eco-on-run-027.rst. The top's flat and layout figures below still come from runs
-028 and 029 on run 027 (checks of commits 0d2d8c3 and 70622b8), since the project's checks have not run on a
-later top; the tile's from run 030, and the sign-off figures of run 031 from the checkout of commit fc8cda8.
-Integration notes for the chip are in `doc/integration.rst`.
+The tile's layout is run 030's, rebuilt unchanged in run 033 from the files of commit f98df79 (the tile's
+sources have not changed since commit 7db1cb0) at the outline locked at RTL freeze (125.712 x 79.92 um). It is
+signed off: `signoff run signoff/emt_tile.toml` gives SIGNOFF PASS on run 033 (setup +10.4 ps at SS, hold +5.8 ps
+at FF).
+
+The top is not signed off, and no routed top of its present RTL exists. Since commit f3faac8 each link has a
+waiting queue of eight flits, so that halo sums pass a packet that waits for the macro to become idle; each halo
+region fills two stacks by return distance and holds ten runs on n and s, so that the schedule with record hop
+count 1 stores every record; the halo-sum index is held in 10 bits; and the link input registers take their
+pins with no reset gate. Since commit cdf4ff8 the top's SDC gives the link ports 534 ps outside, so that
+sign-off holds each copy to the 375 ps inside that two abutted copies need. These changes add about 4,900
+registers and 34,000 synthesized cells to the top. Run 033 placed the top of this RTL (files of commit 4bc5bb3):
+it fills 60.5% of the spine against the 52% limit, and setup misses by 559.1 ps at placement, worst through each
+waiting queue's eight-way front select and from the sequencer's state through the waiting queue's decisions into
+the dispatch's header decode. The tree step's repair stalled at -234 ps and was stopped. Commit 687d644 registers
+the waiting queues' heads and the sequencer's phase flags; placed again, the top misses by 473.0 ps on 2,259
+endpoints at 61.7%, now from the single phase register across the spine to each link's stream select. In this README
+the bench, coverage and mutant figures come from commit 52f4631, the second placement from the files of commit
+687d644, the first from those of 4bc5bb3, and the tile's sign-off from those of f98df79.
+
+The last routed top, run 031, is of the RTL before these changes (files of commit 96debf7). The sign-off command
+read setup -30.1 ps at SS and hold -10.8 ps at FF on it, with slew and clock slew open and LVS, IR, routing, the
+gate-level bench and the logic checks passing. Its figures, and those of runs 026 to 029 in the table, describe
+that earlier design and the flow that built it, not the present RTL. Sign-off is the machine's `signoff`
+command, which this project needs; only its SIGNOFF PASS counts as signed off. Records:
+runs/033-mended-rtl-placed.rst, runs/032-top-eco-held-wire-route.rst, runs/031-top-detailed-route.rst,
+runs/030-new-tile-tree-and-top-trunk.rst and runs/028-top-signoff-and-eco-on-run-027.rst. Integration notes for
+the chip are in `doc/integration.rst`.
 
 ![Routed tile, run 030: standard cells of one tile, spread over the whole core](runs/030-emt_tile-routed.png)
 
 ## Targets and results
 
+Figures marked "earlier RTL" were measured on layouts of the RTL before commit f3faac8.
+
 | target | specification | measured | source |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | PASS at the locked outline (setup +10.4 ps at SS, hold +5.8 ps at FF, drc, lvs, ir, gatesim, equiv, die-area goal); clock latency 227.8 ps and skew 27.5 ps at SS | layout run 030 (7db1cb0), sign-off run 032 at dd7f523 |
-| top sign-off, run 031 | SIGNOFF PASS | not signed off: slack (setup -30.1 ps at SS on 79 endpoints, hold -10.8 ps at FF on 10), electrical (82 slew pins at SS) and clocks (39 register clock pins up to 133.3 ps at TT on one leaf) open; gatesim failed on a bench check that has since been fixed, and passes 24 of 24 on the netlists of run 031 and of the discarded ECO try; lvs, ir, routing, equiv, rtl and the rest pass; drc, mutants and the goals did not report before the session ended | run 031 (layout from the files of 96debf7, sign-off at fc8cda8) |
-| top ECO, run 032 | SIGNOFF PASS | the discarded try met setup (+10.7 ps at SS) and hold (+4.3 ps at FF) in the stage's timing, and sign-off passed slack, electrical, clocks and gatesim on it, but lvs found 190 shorts from a fault in the held-wire route, since fixed; the fixed stage has not finished | run 032 (files of e94d41a for the discarded try) |
-| top sign-off, run 027 | SIGNOFF PASS | not signed off: slack, electrical and clocks open (run 028); drc (the command's sample of 245 of 1,225 windows) and lvs find nothing, equivalence, RTL match and gate-level bench pass (run 029) | runs 028 and 029 on run 027 (09c6c1d) |
-| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | setup -42.6 ps at SS on 326 endpoints (TNS -3.36 ns), worst from the w link's input register u_link_w/flit_data[14]; hold -5.7 ps at SS, -24.1 ps at FF on up to 15 endpoints (a scan input in the w link) | run 028 sign-off of run 027 |
-| link ports | flops with no logic to the pin, 375 ps inside the copy | outputs straight from the register's QN; link registers 4.8 to 10.2 um from their pins (floorplan check PASS); port budgets pass at sign-off, flat hold at the e link inputs -19.5 ps at FF | run 028 on run 027 |
-| port registers near the mean clock | within 46.85 ps | 28.9, 31.9 and 33.4 ps at SS, TT and FF (sign-off clocks check) | run 028 on run 027 |
-| sustained MLP rate, dense workload | at least 870 edges per kcycle | 871 | bench `+test=dense`, CI |
+| tile sign-off | SIGNOFF PASS | PASS at the locked outline (setup +10.4 ps at SS, hold +5.8 ps at FF, drc, lvs, ir, gatesim, equiv, die-area goal); clock latency 227.8 ps and skew 27.5 ps at SS (run 030) | layout run 030 rebuilt in run 033 (files of f98df79), sign-off run 033 |
+| top sign-off, present RTL | SIGNOFF PASS | not signed off: no routed top; run 033 placed only (setup -473.0 ps at placement on 2,259 endpoints, TNS -133.4 ns, ideal clocks; -559.1 ps before commit 687d644) | run 033 (files of 687d644) |
+| top sign-off, run 031, earlier RTL | SIGNOFF PASS | not signed off: slack (setup -30.1 ps at SS on 79 endpoints, hold -10.8 ps at FF on 10), electrical (82 slew pins at SS) and clocks (39 register clock pins up to 133.3 ps at TT on one leaf) open; lvs, ir, routing, equiv, rtl and the rest pass; drc, mutants and the goals did not report | run 031 (layout from the files of 96debf7, sign-off at fc8cda8) |
+| top ECO, run 032, earlier RTL | SIGNOFF PASS | a try on run 031 met setup (+10.7 ps at SS) and hold (+4.3 ps at FF) and sign-off passed slack, electrical, clocks and gatesim on it, but lvs found 190 shorts from a fault in the held-wire route, since fixed; the fixed stage has not finished on any layout | run 032 (files of e94d41a) |
+| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | present RTL: -473.0 ps at placement (run 033); earlier RTL: -30.1 ps at SS routed (run 031) | runs 033 and 031 |
+| link ports | flops with no logic to the pin, 375 ps inside the copy | input registers take their pins with no reset gate since f3faac8: `make link-ports` passes on the synthesized top (544 bits, only buffers between pin and register; 12 gated bits on the earlier RTL) and the floorplan check's link-path item passes on run 033's placed top; outputs straight from the register's QN; registers n 7.2 and s 8.0 um from their pins, e 8.6 and w 9.5 um past the tile column, that is about 135 um from their pins (run 033 placed); 375 ps inside is held by 534 ps outside in the function SDC since cdf4ff8, which sign-off has not yet checked on a routed top | run 033, make link-ports |
+| sustained MLP rate, dense workload | at least 870 edges per kcycle on the specification's dense workload (particles spread through one cell, neighbors' halo sums during the walk) | 593 (96,328 edges in 162,224 cycles): missed, listed in signoff/pending | bench `+test=dense`, CI |
 | broadcast rate, sparse workload | at least 7,800 pairs per kcycle | 7,870 | bench `+test=sparse`, CI |
-| size | about 233,000 cells as placed (requirements); about 454,000 routed after the specification's size correction | about 453,700 routed, fill and decap aside (8 x 43,344 + 106,907, taps included) | run 026 |
-| tile cells (locked ceiling) | 54,000, synthesis at most 1.5 x | 36,282 at synthesis (sign-off) | run 027 |
-| top cells (locked ceiling) | 73,000 at synthesis, corrected at RTL freeze from the first estimate of 17,000 | 72,579 counted by sign-off | run 026 |
-| outline | square, whole number of 50 um bump pitches; locked die-area goals 122,500 um2 and 10,066 um2 | built: 350 x 350 um (122,500 um2), tiles 125.712 x 79.92 um (10,047 um2), spine 96.4 um | run 027 |
-| utilization | 60% per tile, 52% at the top | tile 59.1% (sign-off, run 030); top 47.3% of its spine (utilization check, run 028 on run 027); 52% would need a 34,500 um2 spine, and 350 um, the nearest whole pitch, leaves 33,300 um2 | runs 030 and 028 |
-| channels between tiles | at most 10 um | 2.016 um, 9.984 um at mid-height | run 028 on run 027, floorplan check |
-| clock insertion and skew | 600 ps and 100 ps flat (tile share 300 ps) | run 027 routed, at SS: insertion 774.8 ps, skew 246.1 ps, tile pins 89.1 ps apart, top 94.9 ps after the tiles; all seven items missed at SS, three at FF. Run 030 at global route (flow estimate, not a check): insertion 498.1 ps, flat skew 85.3 ps, tile pins at 222.2 ps and 5.6 ps apart, top 11.4 ps after the tiles, all within budget | run 028 on run 027, clock hierarchy check; run 030 |
-| flat timing | met across the hierarchy | func setup -43.3 ps at SS, hold -8.1 ps at SS and -24.1 ps at FF; shift hold -31.5 ps at FF (scan_en into the region tables) | run 028 on run 027, flat timing check |
-| IR drop | 2% per supply at the top, fed at the bumps | 1.96% VDD, 1.81% VSS at 49 bumps a rail (sign-off ir) | run 028 on run 027 |
-| Liberty port arcs | within 10 ps of the routed netlist | tile views: 488 of 488 arcs at SS, TT and FF, worst 4.4 ps; macro models (make handoff): 1,748 arcs at each of SS, TT and FF, largest difference 0.0 ps | runs 028 and 029 on run 027 |
+| size | about 233,000 cells as placed (requirements); about 454,000 routed after the specification's size correction | earlier RTL: about 453,700 routed, fill and decap aside (8 x 43,344 + 106,907, taps included); present RTL: 120,500 placed top cells before the tree (run 033) | runs 026 and 033 |
+| tile cells (locked ceiling) | 54,000, synthesis at most 1.5 x | 36,282 at synthesis (sign-off) | run 033 |
+| top cells (locked ceiling) | 73,000 at synthesis, corrected at RTL freeze from the first estimate of 17,000 | 95,880 logic cells (106,409 with buffers and ties), within sign-off's ceiling of 1.5 x (size check PASS) | sign-off size check on run 033's synthesis |
+| outline | square, whole number of 50 um bump pitches; locked die-area goals 122,500 um2 and 10,066 um2 | built: 350 x 350 um (122,500 um2), tiles 125.712 x 79.92 um (10,047 um2), spine 96.4 um | run 033 |
+| utilization | 60% per tile, 52% at the top | tile 59.1% (sign-off); top 61.7% of its spine at placement, floorplan check FAIL (earlier RTL: 47.3%, run 028 on run 027) | runs 033 and 028 |
+| channels between tiles | at most 10 um | 2.016 um, 9.984 um at mid-height | run 033, floorplan check |
+| clock insertion and skew | 600 ps and 100 ps flat (tile share 300 ps) | earlier RTL: run 027 routed, at SS, insertion 774.8 ps, skew 246.1 ps, tile pins 89.1 ps apart, top 94.9 ps after the tiles (all seven items missed at SS, three at FF); run 030 at global route (flow estimate): insertion 498.1 ps, flat skew 85.3 ps, all within budget | run 028 on run 027; run 030 |
+| flat timing | met across the hierarchy | earlier RTL: func setup -43.3 ps at SS, hold -8.1 ps at SS and -24.1 ps at FF; shift hold -31.5 ps at FF | run 028 on run 027 |
+| IR drop | 2% per supply at the top, fed at the bumps | earlier RTL: 1.96% VDD, 1.81% VSS at 49 bumps a rail (sign-off ir) | run 028 on run 027 |
+| Liberty port arcs | within 10 ps of the routed netlist | tile views: 488 of 488 arcs at SS, TT and FF, worst 4.4 ps; earlier RTL's macro models: 1,748 arcs at each corner, largest difference 0.0 ps | runs 028 and 029 |
 | coverage | 90% of lines and branches | passes on both levels (sign-off coverage check) | CI |
-| scan | 2 chains per tile, 2 at the top, shift intact | 18 chains shift intact on the routed top (16 x 2,882, 2 x 8,720) | run 028 on run 027, scan shift script |
-| control outputs after reset | none unknown (four-state) | none on the routed tile (4 of 4) and the routed top (18 of 18) | run 028 on run 027 |
-| idle standard-cell power | at most 15% of sustained at TT | 6.32% (7.5 mW idle against 119.2 mW sustained, extracted parasitics of both levels) | run 028 on run 027, idle power script |
-| pin matching | opposite edges at the same offset, layer and order | 4 x 68 pairs match, 350 um = 7 bump pitches | run 028 on run 027 |
+| mutants | the sign-off command's bars | top passes, four older survivors left; tile passes | CI |
+| scan | 2 chains per tile, 2 at the top, shift intact | earlier RTL: 18 chains shift intact on the routed top (16 x 2,882, 2 x 8,720); present RTL: top chains of 11,051 and 11,052 flops on the placed top, shift not run | run 028 on run 027; run 033 |
+| control outputs after reset | none unknown (four-state) | earlier RTL: none on the routed tile (4 of 4) and the routed top (18 of 18); not run on the present RTL | run 028 on run 027 |
+| idle standard-cell power | at most 15% of sustained at TT | earlier RTL: 6.32% (7.5 mW idle against 119.2 mW sustained); not run on the present RTL | run 028 on run 027 |
+| pin matching | opposite edges at the same offset, layer and order | 4 x 68 pairs match, 350 um = 7 bump pitches | run 033, floorplan check |
 
 The throughput figures come from the macro testbench through sign-off's bench check, which CI runs on every
-commit. Run 028's figures were measured on the databases of run 027 with the checks of commit 0d2d8c3 and this
-README's commit.
+commit.
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), the design-review table with the closure
-  findings (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
-- Full RTL at ARRAY_COLUMNS = 2: all eight tiles, all nine SRAMs, all four links, frozen at commit a0ccf5a with the
-  link output and dispatch fixes since. Reference model and two Murphi models (`make model`). Both benches pass with
-  coverage and mutants in CI, the region tables' proof (`make proofs`) and the 2 x 2 array bench (`make
-  array-bench`) run in CI.
-- Both levels built at the locked outline (run 027). The tile rebuilt in run 030 with its cells spread over the
-  whole core and a three-level tree is signed off (SIGNOFF PASS, 59.1%, die-area goal), and its views, scan shift
-  and four-state pass on it.
-- On run 027's routed top: link registers at their pins on all four edges (floorplan check), link outputs straight
-  from a register, utilization, SLVT share (0.6%), pin matching, scan ports, scan shift through all 18 chains,
-  four-state with all 18 control outputs known, view arcs (488 within 4.4 ps), idle power (6.32%), and at sign-off placement, grid,
-  parasitics, corners, power, macros, IR drop at the bumps, routing, exceptions, constraints and SDC (run 028),
-  and DRC, LVS, equivalence, the RTL match, structure, crossings and the gate-level bench (run 029).
-- The dispatch hang after a neighbor's reset inside a node packet, found by the array bench, is fixed.
-- Hand-off views of run 027's macro (`make handoff`: GDS, LEF, Liberty at SS, TT and FF with their arc check,
-  netlists, SPEF, SDC by mode, pin map, consistency and manifest) pass, and so does the 2 x 2 abutment check on
-  its GDS and LEF (`make abutment-check`), both in run 029.
+  findings (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`), stated for the present RTL.
+- Full RTL at ARRAY_COLUMNS = 2: all eight tiles, all nine SRAMs, all four links. Since commit f3faac8: each link's
+  waiting queue (a packet that its phase cannot take no longer blocks the halo sums behind it), two stacks and ten
+  runs in the n and s halo regions (the schedule with record hop count 0 or 1 stores every record), the 10-bit
+  halo-sum index and link input registers without a reset gate. Each mend has a bench run that failed before it
+  (`done_wait`, `config`, `boundary`, `timesteps`, `same_particle`) and `make link-ports` in CI. Reference model,
+  the link protocol model with the waiting queue and, as a second configuration that must deadlock, the single
+  local queue (`make model`). Both benches pass with coverage and mutants in CI, and the region tables' proof
+  covers both stacks (`make proofs`, in CI), as does the 2 x 2 array bench (`make array-bench`).
+- The tile, rebuilt in run 033, is signed off (SIGNOFF PASS, 59.1%, die-area goal).
 
 Open (the sign-off and layout check items also in `signoff/pending`):
 
-- The top is not signed off. On run 031 setup misses by 30.1 ps at SS on 79 endpoints, hold by 10.8 ps at FF on
-  10, 82 pins exceed the slew limit at SS and 39 register clock pins the 60 ps clock slew at TT (sign-off, run
-  031). The ECO stage (`make -f flow/Makefile top-eco`, part of `make final`) repairs all of them on the
-  extraction in two rounds and now routes only the nets it changes, with every other wire held as routing
-  obstructions or special wiring near the changed nets' guides (run 032). Its first working tries were discarded:
-  one buffered a long wire with a don't-use cell, and one held only the last shape of each kept wire, so that its
-  layout, which met timing at sign-off, had 190 shorts. With obstructions for every kept box the router ran out of
-  memory. The stage with all three causes fixed is running on run 031; nothing of it is signed off yet.
-- Clock hierarchy: run 027 misses all seven budget items at SS (insertion 774.8 ps, skew 246.1 ps), after three
-  attempts. Run 030's top, with an own trunk and H to the tile pins, the unit gates fed from the trunk's centre
-  node and the builder's delay chains cut, meets every item in the flow's estimate at global route (insertion 498.1 ps, skew 85.3 ps, tile pins 222.2 ps and 5.6 ps apart, lag 11.4 ps),
-  but it is not yet routed or checked.
-- Run 030's top is routed in detail with no violation (run 031, 4 h 51 min at 10 threads, twice run 027's
-  route). The sign-off command's figures are in the table above. DRC, mutants, goals and the record of the
-  sign-off command, and the project's flat checks, have not reported on run 031.
-- Flat timing on run 027 (run 028): func setup -43.3 ps at SS, hold -24.1 ps at FF, shift hold -31.5 ps at FF at
-  scan_en.
-- The M9 straps of run 027 stand 0.8 um left of the bump centres (pdn.tcl subtracted half a strap width from
-  pdngen's centre offset); since commit c38db9b they are centred (run 030's floorplan), and the IR figure is fed
-  on the bump centres, but no routed top has them yet.
-- The macro models' earliest clock-to-output arcs of the scan outputs are up to 31.2 ps later than the routed
-  netlist's at SS (scan_out[10]), which the arc check notes and does not judge. Release 1.0 has not been made.
+- The top of the present RTL is not laid out past placement. At its first placement (run 033, commit 4bc5bb3) setup
+  missed by 559.1 ps: the waiting queues' front select and the decisions between the sequencer's state and the
+  dispatch's header decode are the worst paths; the force unit's queue-to-arbiter paths (-406.5 ps, unchanged RTL)
+  lengthened in a fuller spine. Registering the waiting queues' heads and the phase flags (commit 687d644) moved the
+  worst path to the phase register's fan-out across the spine (-473.0 ps on 2,259 endpoints at the second
+  placement); the tree, routes, ECO and sign-off have not run.
+- The top's utilization: 61.7% of the spine at placement against 52%, since the waiting queues (4 x 247.6 um2)
+  and the ten-run region tables (about 1,150 um2 more) sit in the locked 350 um outline.
+- The dense rate: 593 edges per kcycle on the specification's dense workload against 870 (each tile accepts
+  different records, so the broadcast stops whenever one tile's edge FIFO is full while the others run dry, and
+  the neighbors' halo sums take scatter-add cycles during the walk).
+- Link budgets: the SDC holds each copy to 375 ps inside; no routed top of the present RTL has been timed, so the
+  integration notes' pair margins are still run 027's.
+- On the earlier RTL's routed top (run 031): setup -30.1 ps at SS, hold -10.8 ps at FF, 82 slew pins and 39 clock
+  slew pins; the ECO stage that repairs them (run 032) has not finished on any layout. Flat timing and the clock
+  hierarchy check were last run on run 027 (earlier RTL): func setup -43.3 ps at SS, hold -24.1 ps at FF,
+  insertion 774.8 ps, skew 246.1 ps.
+- Scan shift, four-state, idle power, hand-off views and the abutment check have not run on a layout of the
+  present RTL. Release 1.0 has not been made.
 - A tile runs at 10 to 13 cycles per edge on groups of one to four edges, because a home sum in flight holds a
   credit.
-- Mutants that survive the default draw (the bars are met). The tile bench now catches three of the tile's five
-  survivors (its root gate held open, its credit term inverted, its in-flight flag stuck) by the idle latency of
-  the interface's latency table and by an idle tile's result outputs on the first edge of reset. Two stay: a
-  carry-save majority bit that matters only for a negative operand in row 1 of the array and a squares digit
-  that matters only for dy at or below -32,769, neither of which the tile's inputs can give. At the top four
-  survive, none of them seen at the ports in a trace of every output in every cycle: bank 27's gated clock
-  inverted (its bias register loads half a cycle early with the same data), the send gate's linger term
-  inverted (idle clock power only; the idle power check catches held-open tile root gates, 58%, but not the
-  top's unit gates held open alone, about 5.4% against 15%), the position arbiter's feeder term (no store is
-  queued while the feeder walks) and one bit of the force unit's tile arbiter mask (868 against 871 edges per
-  kcycle on the dense workload, which only the rate figure shows).
-- The array bench now checks its link agents' histories every cycle and the exact count of relayed flits that
-  a copy's reset discards. Two cases there stay unchecked: the monitor's guard for a cycle outside its history,
-  which no bad input can reach, and a relayed packet that arrives already cut, which no run produces. The macro
-  bench's history check is back in: it had failed sign-off's gate-level starts from all ones (not the random
-  ones), because the bench's first assignment of 0 to its clock was then a falling edge that moved its cycle
-  count a cycle ahead of the link agents. The benches now declare the clock at 0, and the check passes 24 of 24
-  gate-level items on run 031's netlists, with its two bad inputs failing.
+- Mutants that survive the default draw (the bars are met). At the top four survive, none of them seen at the
+  ports in a trace of every output in every cycle: bank 27's gated clock inverted, the send gate's linger term
+  inverted (idle clock power only), the position arbiter's feeder term (no store is queued while the feeder
+  walks) and one bit of the force unit's tile arbiter mask (the rate figure alone shows it). The tile keeps two
+  that its inputs cannot reach (a carry-save majority bit for a negative operand in row 1, and a squares digit
+  for dy at or below -32,769).
+- The link protocol model passes with cuts that keep it under five minutes (no reset while C computes, no
+  waiting queue at B, one owed halo sum, one edge), listed in model/README.rst; seven rows of its older
+  fault-injection table were not rerun on the extended model.
+- The array bench leaves two cases unchecked: the monitor's guard for a cycle outside its history, which no bad
+  input can reach, and a relayed packet that arrives already cut, which no run produces.
 
 ## Tools
 
@@ -140,10 +135,11 @@ KLayout and rumur (installed by `make model`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on both levels, the region tables' proof, the 2 x 2 array bench, the abutment check's own cases, the tile flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on both levels, the region tables' proof, the link port check, the 2 x 2 array bench, the abutment check's own cases, the tile flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check |
 | `make bench` | benches of both levels through the sign-off command |
 | `make model` | the two Murphi models |
-| `make proofs` | the k-induction proof (SymbiYosys) that the region tables' match registers always agree with the last run's words and that a valid run's cell ends follow same-cycle writes exactly one cycle late |
+| `make proofs` | the k-induction proof (SymbiYosys) that each stack's match registers in the region tables agree with its last run's words, that stores go to their stack's word, and that a valid run's cell ends follow same-cycle writes exactly one cycle late (about 11 minutes) |
+| `make link-ports` | the netlist check that only buffers stand between each link pin and its register, with its own bad cases (in CI) |
 | `make place` | both levels through placement (tile about 10 minutes, top about 25 at 4 threads) |
 | `make images` | placement pictures of both levels |
 | `make signoff` | both levels to GDS with the top's ECO, `signoff run` on each, then the scan shift, four-state, layout and idle power checks |
