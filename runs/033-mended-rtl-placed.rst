@@ -91,7 +91,7 @@ Second placement: registered front and phase flags
 Commit 687d644 gives each waiting queue a front register, so that the stream to the dispatch is a 2:1 select
 between two registers, takes the sequencer's phase flags from registers loaded from its next state and stores
 each local queue entry's packet class at write. The bench's runs give the same logs. Placed again from the same
-flow (``make -f flow/Makefile top-place NUM_CORES=10``), it did not help:
+flow (``make -f flow/Makefile top-place NUM_CORES=10``), it misses by less at the worst endpoint and by more in total:
 
 =============================  ======================  ======================
 item                           first placement         second placement
