@@ -123,6 +123,14 @@ each link's queues and back. The next step is a phase register beside each link'
 stage between the waiting queue and the dispatch with the documented latencies moved by one cycle; and, for the
 force unit's queue-to-arbiter paths of unchanged RTL, placement guidance in a spine that is now 62% full.
 
+A probe placed the same files with one change, kept as scripts/studies/per_link_phase_registers.patch (apply it
+to commit 1220cb9; it is not in the RTL, and the bench has not run on it): four copies of each phase register,
+one for each link's waiting queue, kept apart in synthesis. Placed with ``make -f flow/Makefile top-place
+NUM_CORES=8``, the sequencer's paths leave the list: setup -318.0 ps on 1,735 endpoints (TNS -83.5 ns), worst
+the force unit's queue-to-arbiter paths (74 endpoints), then the w and e links' local queues into the feeder,
+the sequencer and the dispatch (-285.4 ps and -201.4 ps), and the e and w links into the region tables (-98.7 ps
+on 424 endpoints).
+
 Not run
 -------
 

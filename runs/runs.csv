@@ -45,3 +45,4 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 033,2026-12-26,emt_tile,signoff,10.4,0,5.8,0,0,5771,,f98df79
 033,2026-12-26,emt_top,3_place,-559.1,-103600.2,,,,100403,116310,4bc5bb3
 033,2026-12-26,emt_top,3_place_687d644,-473.0,-133434.7,,,,100918,120500,687d644
+033,2026-12-26,emt_top,3_place_probe_per_link_phase,-318.0,-83475.3,,,,,,1220cb9+patch

@@ -97,7 +97,9 @@ Open (the sign-off and layout check items also in `signoff/pending`):
   dispatch's header decode are the worst paths; the force unit's queue-to-arbiter paths (-406.5 ps, unchanged RTL)
   lengthened in a fuller spine. Registering the waiting queues' heads and the phase flags (commit 687d644) moved the
   worst path to the phase register's fan-out across the spine (-473.0 ps on 2,259 endpoints at the second
-  placement); the tree, routes, ECO and sign-off have not run.
+  placement); the tree, routes, ECO and sign-off have not run. A probe with one phase register beside each
+  link's waiting queue (scripts/studies/per_link_phase_registers.patch, not in the RTL) placed at -318.0 ps on
+  1,735 endpoints, worst in the force unit and from the e and w links' local queues across the spine.
 - The top's utilization: 61.7% of the spine at placement against 52%, since the waiting queues (4 x 247.6 um2)
   and the ten-run region tables (about 1,150 um2 more) sit in the locked 350 um outline.
 - The dense rate: 593 edges per kcycle on the specification's dense workload against 870 (each tile accepts
