@@ -389,7 +389,9 @@ its best figure and what limits it, here and in the sign-off pending list.
        packets of those classes follow it, and halo sums pass it.
      - ``+test=done_wait`` (a readout ahead of the w sums, then a
        configuration, a home node and a halo node packet ahead of sums) and
-       ``+test=config`` (flit 15 taken before done, flit 16 after); both
+       ``+test=config`` (flit 17 taken before done, flit 18 after: eight
+       flits in the waiting queue, two in the skid stage and eight in the
+       receive buffer); both
        failed on the design before the change (no done after 60,000
        cycles); the link model in ``make model``
    * - CL-14

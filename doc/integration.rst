@@ -261,8 +261,9 @@ edge's waiting queue of eight flits and returns its credits, so the halo
 sums and relayed packets behind it go on. Later commands, configuration and
 node packets on that edge follow it there and keep their order, while halo
 sums never wait in it. Flits that must wait beyond those eight stay in the
-local queue with their credits, and once eight flits are held there the
-channel stops, relayed packets included. The chip's schedule therefore
+receiver's two-flit skid stage and then in the local queue with their
+credits, and once eight flits are held there the channel stops, relayed
+packets included. The chip's schedule therefore
 sends a copy nothing beyond eight flits that its present phase cannot take.
 Packet formats, the configuration registers, latencies and the order of
 events are in *Strathspey-EMT interface*, sections *Links*, *Packet

@@ -318,6 +318,12 @@ When two abutted copies leave reset together, each raises ``out_ready`` on
 the fifth edge after its last reset edge, sends its first credit pulse on
 the eighth and can send its first flit on the tenth.
 
+**Skid stage.** Each receiver's local queue hands its flits to the macro
+through a skid stage of two flits, outside the credit window. The local
+queue's head leaves it, and returns its credit, whenever the stage has
+room; a flit that the macro takes at once passes through the empty stage
+in the same cycle and gains no latency.
+
 **Waiting queue.** Each link also has a waiting queue of eight flits beside
 its local queue, outside the credit window. A command, configuration or
 node packet whose header reaches the head of the local queue in a phase
@@ -326,10 +332,10 @@ moves into the waiting queue flit by flit as its flits arrive (see
 Timestep). Each flit moved frees its place in the local queue and returns
 its credit like any freed flit. Halo-sum packets never enter the waiting
 queue, so they pass a packet that waits. When the waiting queue is full,
-the next flit that must wait stays in the local queue with its credit, and
-the channel stops, relayed packets included, once eight flits are held
-there. A packet that can be taken at once never passes through the waiting
-queue.
+the next two flits that must wait stay in the skid stage and the flits
+after them in the local queue with their credits, and the channel stops,
+relayed packets included, once eight flits are held there. A packet that
+can be taken at once never passes through the waiting queue.
 
 **Framing.** A header flit starts a packet. A header that arrives before the
 previous packet's payload is complete ends that packet early (a cut packet),

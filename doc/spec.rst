@@ -66,6 +66,7 @@ edges finished                         8 per 9 cycles
 edge FIFO                              16 entries per tile, hold from 6
 result credits                         8 per tile
 link receive buffer                    8 flits per channel
+link skid stage                        2 flits per channel
 link waiting queue                     8 flits per channel
 relay                                  4 cycles per copy, pin to pin
 position memories                      3 of 256 x 64, single port
@@ -116,8 +117,9 @@ of the four links, 555 in each link's waiting queue and 1,249 in the
 feeder. The waiting queues hold 2,220 of these, and the ten-run tables hold
 about 2,200 more than tables of four runs per region did, with about 430
 more in the feeder's run lanes. Since then each link's receiver has a
-front register of 74 flops, each result buffer one of 74, and the
-sequencer six more phase registers. The synthesized cell count of the
+front register of 74 flops and a skid stage of 146, and the sequencer six
+more phase registers; each result buffer still holds eight entries of 74
+flops, six in its body and two in its output stage. The synthesized cell count of the
 present RTL is given in the README. Once routed, with scan, the clock trees, hold
 buffers, repair and taps, the macro of run 026 holds about 454,000 cells (8
 x 43,344 + 106,907), fill and decap aside.
@@ -399,12 +401,17 @@ Arbiter and scatter-add
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The force unit keeps a buffer of eight results per tile, which backs the
-tile's eight credits, and each entry loads through its own clock gate,
-enabled by the push alone. The arbiter reads each buffer's head from a
-front register that holds a copy of the oldest entry, so it selects
-between registers; a result that reaches an empty buffer is offered in the
-next cycle, as from a plain buffer. A buffer returns a credit in the cycle
-after it gives up an entry. Each cycle
+tile's eight credits: a body of six entries and an output stage of two,
+each entry loaded through its own clock gate. The arbiter reads each
+buffer's head from the output stage through a 2:1 select between
+registers. A result goes straight into the output stage when the body is
+empty and the stage has room, and otherwise into the body, whose oldest
+entry moves into the stage whenever the stage has room. The room is a
+flop, so the arbiter's choice, which settles late in the cycle, reaches
+only the stage's count and read pointer and never an entry's gate. A
+result that reaches an empty buffer is offered in the next cycle, as from
+a plain buffer, and the stage always holds the oldest results. A buffer
+returns a credit in the cycle after it gives up an entry. Each cycle
 the arbiter takes one update into its issue register. Halo sums from the
 links go first, round-robin between links, because a link's receive buffer
 must never wait on local work. Tiles are served round-robin after them, and
@@ -466,15 +473,24 @@ it passes, and a reserved packet type is discarded at any hop count.
 A receiver hands each local flit to the top one cycle after its input
 register, from a front register that holds a copy of its local queue's
 head, so the waiting queue, the dispatch and the region tables decode the
-head from flops. A packet that the present phase does not take must not hold the
+head from flops. The head leaves the local queue through a skid stage of
+two flits, whose ready is a flop: the local queue's head is taken, and its
+credit freed, whenever the stage has room. While the stage is empty the
+head passes straight to the top, so a flit that the top takes at once
+gains no cycle; one that the top does not take in that cycle stays in the
+stage, and the top sees the stage's oldest entry until it is empty again.
+The top's ready thus ends at the stage's count and pointers and never
+reaches the local queue, its front register or the credit return. The
+stage lies outside the credit window, like the waiting queue. A packet that the present phase does not take must not hold the
 local queue, because the halo sums behind it on the same link would stop
 with it while the drain waits for exactly those sums. Such a packet moves
 into the link's waiting queue of eight flits, which lies outside the credit
 window, so its flits return their credits and the halo sums pass it. The
 rules are given in *Strathspey-EMT interface*, sections *Links* and
-*Timestep*. Once the waiting queue is full, flits that must wait stay in
-the local queue with their credits, and the channel stops, relayed packets
-included, once eight flits are held. The chip's schedule therefore sends a
+*Timestep*. Once the waiting queue is full, the next two flits that must
+wait stay in the skid stage and the rest in the local queue with their
+credits, and the channel stops, relayed packets included, once eight flits
+are held there. The chip's schedule therefore sends a
 copy nothing that its present phase cannot take, beyond what fits in eight
 flits. A packet that is taken at once never passes through the waiting
 queue and gains no latency.
@@ -827,10 +843,11 @@ spine. A unit's gate opens on the unit's own activity and stays open for a
 linger of 1 to 8 cycles, so every valid and credit register of the unit is
 back at zero before its clock stops. The link units, the waiting queues,
 the sequencer, the command arbiter and the transmit selection run on the
-free clock, and the entries of the links' queues, of the waiting queues and
-of the result buffers load through gates of their own, while the front
-registers of the local queues and of the result buffers load through a
-multiplexer. Every gate's test enable is ``scan_en``.
+free clock, and the entries of the links' local queues and skid stages, of
+the waiting queues and of the result buffers load through gates of their
+own, while the front registers of the local queues and of the waiting
+queues load through a multiplexer. Every gate's test enable is
+``scan_en``.
 
 Because a unit's gate is clocked several hundred picoseconds before the
 unit's registers, its enable comes straight from a register on the free
@@ -1080,8 +1097,13 @@ so the top sets the shift time at about 87 us a load.
 Verification
 ------------
 
-The top bench measures two rates against these goals. The goals apply at
-C = 2, the setting built, and the benches run at that setting alone.
+The top bench measures two rates against these goals. The table gives the
+goals at C = 2, the setting built, and the benches in CI run at that
+setting alone. At C = 1 the dense goal scales with the frame to 461 edges
+per kcycle and the sparse goal stays at 7,800, because the broadcast tests
+eight pairs per cycle at any C and the sparse workload's edges, about one
+per tile in 100 cycles, stay well below the array's one edge per frame of
+17 cycles.
 
 ================================================  ======  ==============
 figure                                            ideal   goal
@@ -1114,10 +1136,11 @@ broadcast stops whenever one tile's FIFO holds 6 edges, while the other
 tiles' FIFOs run dry. The halo sums that arrive during the walk also take
 scatter-add cycles from the tiles' results.
 
-At C = 1 the dense goal scales with the frame to 461 edges per kcycle. The
-sparse goal stays at 7,800, because the broadcast tests eight pairs per
-cycle at any C and the sparse workload's edges, about one per tile in 100
-cycles, stay well below the array's one edge per frame of 17 cycles.
+The dense workload gives about 310 edges per kcycle at C = 1 (303 to 316
+over four random draws of the workload, each about 96,000 edges in about
+310,000 cycles from the start header to the done header; run 035, on the
+files of commit 3e11bc4 with ``ARRAY_COLUMNS`` set to 1, a seed offset and
+the bench's watchdog raised), so that goal is missed too.
 
 Two Murphi models check the protocols, and the review findings with the run
 or test that covers each are in *Strathspey-EMT design review*.

@@ -3,10 +3,15 @@
 -- Copies A, B and C sit in a row. Data flows from A toward C, which is the
 -- direction in which B both relays and sends packets of its own; the other
 -- direction is the same logic mirrored, so only the ready and credit wires
--- are kept there. Every register of the link units is modelled, so flits,
+-- are kept there. Every register of the link units is modelled, except the
+-- skid stage at B, whose local stream takes or holds at any edge, so flits,
 -- credits and ready levels take exactly the cycles that the design takes.
 const
   BUFFER_FLITS: 2;
+
+  -- entries of the skid stage between a receiver's local queue and its
+  -- local port, as in the design
+  SKID_FLITS: 2;
 
   -- 1 gives C a waiting queue beside its local queue, 0 is the one-queue
   -- local stream, on which a waiting packet blocks the halo sums behind it
@@ -71,6 +76,7 @@ type
     to_relay: boolean;
     translate: boolean;
     local: queue_t;
+    skid: queue_t;
     waiting: queue_t;
     divert: boolean;
   end;
@@ -216,6 +222,7 @@ begin
   receiver.out_credit := false;
   clear_frame(receiver);
   clear_queue(receiver.local);
+  clear_queue(receiver.skid);
   clear_queue(receiver.waiting);
   receiver.divert := false;
 end;
@@ -486,6 +493,37 @@ begin
   return flit.head ? flit.length = 0 : flit.index = flit.length;
 end;
 
+-- The entry at a receiver's local port: the skid stage's oldest entry, or
+-- the local queue's head while the stage is empty
+function port_entry(receiver: receiver_t): entry_t;
+begin
+  if receiver.skid.count > 0 then
+    return receiver.skid.entry[0];
+  else
+    return receiver.local.entry[0];
+  end;
+end;
+
+-- C's skid stage. The local queue's head is taken whenever the stage has
+-- room, which the design holds in a flop, so it is the room at the clock edge. The head
+-- goes into the stage unless the port took it straight from the local queue
+-- because the stage was empty. Its place in the local queue is freed either
+-- way.
+procedure skid_stage(var next: receiver_t; now: receiver_t; port_taken: boolean; var local_taken: boolean);
+begin
+  local_taken := false;
+  if port_taken & now.skid.count > 0 then
+    pop(next.skid);
+  end;
+  if now.local.count > 0 & now.skid.count < SKID_FLITS then
+    if !(port_taken & now.skid.count = 0) then
+      push(next.skid, now.local.entry[0]);
+    end;
+    pop(next.local);
+    local_taken := true;
+  end;
+end;
+
 -- C's local stream with its waiting queue, and the macro's dispatch. A
 -- packet of a class that may wait and is not taken at once moves flit by
 -- flit into the waiting queue, and later ones follow it while it holds any
@@ -500,10 +538,15 @@ var
   from: stream_t;
   flit: flit_t;
   moved: boolean;
+  port_taken: boolean;
+  local_taken: boolean;
+  port: entry_t;
 begin
-  local := now.c_rx.local.count > 0;
+  local := now.c_rx.local.count > 0 | now.c_rx.skid.count > 0;
   waiting := now.c_rx.waiting.count > 0;
-  head := now.c_rx.local.entry[0].flit;
+  port := port_entry(now.c_rx);
+  head := port.flit;
+  port_taken := false;
   divert := now.c_rx.divert;
   taking := now.macro_c.taking;
 
@@ -547,10 +590,9 @@ begin
       flit := now.c_rx.waiting.entry[0].flit;
       pop(next.c_rx.waiting);
     else
-      assert !now.c_rx.local.entry[0].stale "flit from before a reset taken after it";
+      assert !port.stale "flit from before a reset taken after it";
       flit := head;
-      pop(next.c_rx.local);
-      freed := freed + 1;
+      port_taken := true;
     end;
     deliver(next.sink_c, flit, C);
     if flit.kind = DATA & !flit.head then
@@ -566,16 +608,22 @@ begin
   end;
   if moved then
     assert head.kind != DATA "halo sum moved into the waiting queue";
-    pop(next.c_rx.local);
-    freed := freed + 1;
-    push(next.c_rx.waiting, now.c_rx.local.entry[0]);
+    port_taken := true;
+    push(next.c_rx.waiting, port);
     divert := !ends_packet(head);
+  end;
+
+  -- skid stage; C relays nothing, so every freed place returns a credit
+  skid_stage(next.c_rx, now.c_rx, port_taken, local_taken);
+  if local_taken then
+    freed := freed + 1;
   end;
 
   next.c_rx.divert := divert;
   next.macro_c.taking := taking;
   if !live then
     clear_queue(next.c_rx.local);
+    clear_queue(next.c_rx.skid);
     clear_queue(next.c_rx.waiting);
     next.c_rx.divert := false;
     next.macro_c.taking := NONE;
@@ -584,6 +632,9 @@ begin
     for i: 0 .. BUFFER_FLITS - 1 do
       if i < next.c_rx.local.count then
         next.c_rx.local.entry[i].stale := true;
+      end;
+      if i < next.c_rx.skid.count then
+        next.c_rx.skid.entry[i].stale := true;
       end;
       if i < next.c_rx.waiting.count then
         next.c_rx.waiting.entry[i].stale := true;
@@ -652,7 +703,8 @@ begin
   receive(next.b_rx, now.b_rx, live, local_write, local_entry, relay_write, relay_entry, relay_cut, discarded);
   freed := discarded ? 1 : 0;
 
-  -- B's local stream
+  -- B's local stream. Its skid stage is left out: the stream takes or holds
+  -- at any edge, which covers every timing of the stage's pops.
   local_dual := false;
   if take_b & now.b_rx.local.count > 0 then
     deliver(next.sink_b, now.b_rx.local.entry[0].flit, B);
@@ -794,7 +846,7 @@ begin
   return !world.source_a.active & !world.source_b.active
        & !world.a_tx.out.valid & !world.b_rx.in.valid & world.b_rx.local.count = 0
        & !world.relay.bus.flit.valid & world.relay.queue.count = 0
-       & !world.b_tx.out.valid & !world.c_rx.in.valid & world.c_rx.local.count = 0
+       & !world.b_tx.out.valid & !world.c_rx.in.valid & world.c_rx.local.count = 0 & world.c_rx.skid.count = 0
        & world.c_rx.waiting.count = 0;
 end;
 
@@ -864,6 +916,9 @@ begin
       count := count + 1;
     end;
     if i < world.c_rx.local.count & world.c_rx.local.entry[i].flit.kind != DATA then
+      count := count + 1;
+    end;
+    if i < world.c_rx.skid.count & world.c_rx.skid.entry[i].flit.kind != DATA then
       count := count + 1;
     end;
     if i < world.c_rx.waiting.count then

@@ -29,11 +29,11 @@ status=0
 for run in "${runs[@]}"; do
   read -r name source expected <<< "$run"
   log="$out/$name.log"
-  rumur --threads 3 --pack-state off "$source" --output "$out/$name.c"
+  rumur --threads 6 --pack-state off "$source" --output "$out/$name.c"
   cc -O1 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
   start=$(date +%s)
   result=0
-  timeout 300 "$out/$name" > "$log" 2>&1 || result=$?
+  timeout 1500 "$out/$name" > "$log" 2>&1 || result=$?
   seconds=$(( $(date +%s) - start ))
   states=$(grep -Eo '^[[:space:]]*[0-9]+ states,' "$log" | tail -1 | grep -Eo '[0-9]+' || true)
 

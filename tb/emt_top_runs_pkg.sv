@@ -903,11 +903,11 @@ package emt_top_runs_pkg;
       else bench_error($sformatf("halo sum header at cycle %0d, outside the forces packet at %0d to %0d",
                                  sum.flit_cycle[0], forces.flit_cycle[0], forces.flit_cycle[$]));
 
-      // Once the header has been taken, the eight words that wait hold the whole buffer until the read of
-      // every home word has ended, so the ninth word cannot enter before that.
-      assert (sum.flit_cycle.size() == 22 && sum.flit_cycle[9] > readout.flit_cycle[0] + model.home_count())
-      else bench_error($sformatf("ninth word of the waiting halo sum taken at cycle %0d, readout at %0d",
-                                 sum.flit_cycle[9], readout.flit_cycle[0]));
+      // Once the header has been taken, the ten words that wait hold the receive buffer and the skid stage
+      // behind it until the read of every home word has ended, so the eleventh word cannot enter before that.
+      assert (sum.flit_cycle.size() == 22 && sum.flit_cycle[11] > readout.flit_cycle[0] + model.home_count())
+      else bench_error($sformatf("eleventh word of the waiting halo sum taken at cycle %0d, readout at %0d",
+                                 sum.flit_cycle[11], readout.flit_cycle[0]));
       wait_taken(2000, "waiting halo sum");
       command_readout(readout_link, 0);
     endtask
@@ -1821,15 +1821,15 @@ package emt_top_runs_pkg;
       expect_outbox();
       wait_quiet(100000, "compute with a waiting configuration");
 
-      // The packet fills the waiting queue and then the receive buffer, so its 17th flit can only follow
-      // done, while the eight before it were taken during compute.
+      // The packet fills the waiting queue, the skid stage and then the receive buffer, so its 19th flit can
+      // only follow done, while the ten before it were taken during compute.
       done = link[LINK_W].last_of_type[TYPE_DONE];
-      assert (waiting.flit_cycle[16] > done.flit_cycle[0])
-      else bench_error($sformatf("configuration taken during compute: flit 16 at cycle %0d, done at %0d",
-                                 waiting.flit_cycle[16], done.flit_cycle[0]));
-      assert (waiting.flit_cycle[15] < done.flit_cycle[0])
-      else bench_error($sformatf("configuration waiting during compute: flit 15 at cycle %0d, after done at %0d",
-                                 waiting.flit_cycle[15], done.flit_cycle[0]));
+      assert (waiting.flit_cycle[18] > done.flit_cycle[0])
+      else bench_error($sformatf("configuration taken during compute: flit 18 at cycle %0d, done at %0d",
+                                 waiting.flit_cycle[18], done.flit_cycle[0]));
+      assert (waiting.flit_cycle[17] < done.flit_cycle[0])
+      else bench_error($sformatf("configuration waiting during compute: flit 17 at cycle %0d, after done at %0d",
+                                 waiting.flit_cycle[17], done.flit_cycle[0]));
       command_readout(LINK_W, 1);
 
       // the next timestep runs with the new configuration

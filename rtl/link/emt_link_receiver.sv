@@ -1,8 +1,10 @@
-// Receive side of one link: framing, translation, local queue and credit return.
+// Receive side of one link: framing, translation, local queue, skid stage and credit return.
 // Each flit from the input register is classified by the header of its packet
 // and goes to the local queue, to the relay bus toward the opposite edge, or
 // both. Credits come back for every flit that has left all the places it went
-// to, so relayed flits never wait for local ones.
+// to, so relayed flits never wait for local ones. The local queue's head leaves
+// through a two-entry skid stage whose ready is a flop, so the top's ready ends
+// at the skid stage and never reaches the local queue or the credit return.
 module emt_link_receiver #(
   parameter int EDGE = 1
 ) (
@@ -223,11 +225,77 @@ module emt_link_receiver #(
     end
   end
 
-  assign local_valid = rst_n && (queue_count != 4'd0);
-  assign {local_head, local_dual, local_class} = front[69:64];
-  assign local_data = front[63:0];
-  assign local_return_hops = front_return_hops;
-  assign local_pop = local_valid && local_ready;
+  // The local queue's head is taken whenever the skid stage has room, which is a flop: the top's ready reaches only
+  // the skid stage's count and pointers.
+  logic queue_valid;
+  logic skid_room;
+
+  assign queue_valid = rst_n && (queue_count != 4'd0);
+  assign local_pop = queue_valid && skid_room;
+  assign local_dual = front[68];
+
+  // Skid stage. While it is empty the head passes straight to the local port, so a flit that the top takes at once
+  // costs no cycle. A taken head that the top does not take in the same cycle stays in the skid stage, and the
+  // local port shows the skid stage's oldest entry until it is empty again. Two entries keep the stream at one flit
+  // a cycle across a stall, since the ready seen by the local queue follows the count one cycle late. Each entry
+  // is written whenever the head is taken, so its clock gate never waits for the top's ready; the write pointer
+  // only advances when the flit stays.
+  logic [1:0][72:0] skid_entry;
+  logic [72:0]      skid_in;
+  logic [72:0]      skid_out;
+  logic [1:0]       skid_count;
+  logic [1:0]       skid_count_next;
+  logic             skid_write_pointer;
+  logic             skid_read_pointer;
+  logic             skid_held;
+  logic             skid_keep;
+  logic             skid_pop;
+
+  assign skid_in = {front[69], front[67:64], front_return_hops, front[63:0]};
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_skid
+    logic        entry_write;
+    logic        entry_clk;
+    logic [72:0] entry;
+
+    assign entry_write = local_pop && (skid_write_pointer == 1'(slot));
+
+    emt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= skid_in;
+    end
+
+    assign skid_entry[slot] = entry;
+  end
+
+  assign skid_out = skid_held ? skid_entry[skid_read_pointer] : skid_in;
+  assign local_valid = skid_held || queue_valid;
+  assign {local_head, local_class, local_return_hops, local_data} = skid_out;
+  assign skid_pop = skid_held && local_ready;
+  assign skid_keep = local_pop && !(!skid_held && local_ready);
+  assign skid_count_next = skid_count + 2'(skid_keep) - 2'(skid_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !live) begin
+      skid_count <= 2'd0;
+      skid_held <= 1'b0;
+      skid_room <= 1'b1;
+      skid_write_pointer <= 1'b0;
+      skid_read_pointer <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      skid_held <= (skid_count_next != 2'd0);
+      skid_room <= (skid_count_next != 2'd2);
+      skid_write_pointer <= skid_write_pointer ^ skid_keep;
+      skid_read_pointer <= skid_read_pointer ^ skid_pop;
+    end
+  end
 
   // The queue is emptied while the peer is not ready, because the peer's
   // fresh grant of eight credits must find eight free entries.
@@ -321,7 +389,7 @@ module emt_link_receiver #(
       cut_packet <= 1'b0;
       unexpected_packet <= 1'b0;
     end else begin
-      cut_packet <= (header && packet_open) || (!live && granted && (packet_open || (queue_count != 4'd0)));
+      cut_packet <= (header && packet_open) || (!live && granted && (packet_open || (queue_count != 4'd0) || skid_held));
       unexpected_packet <= header && flit_reserved;
     end
   end
@@ -330,8 +398,15 @@ module emt_link_receiver #(
   a_flit_before_grant: assert property (@(posedge clk) disable iff (!rst_n) !accept || granted);
   a_read_select_one_hot: assert property (@(posedge clk) disable iff (!rst_n) read_select == (BUFFER_FLITS'(1) << read_pointer));
   a_front_is_head: assert property (@(posedge clk) disable iff (!rst_n)
-                                    !local_valid || ((front == queue_entry[read_pointer])
-                                                     && (local_return_hops == (local_data[11:8] - local_data[7:4]))));
+                                    !queue_valid || ((front == queue_entry[read_pointer])
+                                                     && (front_return_hops == (front[11:8] - front[7:4]))));
+  a_skid_flags: assert property (@(posedge clk) disable iff (!rst_n)
+                                 (skid_count <= 2'd2) && (skid_held == (skid_count != 2'd0))
+                                 && (skid_room == (skid_count != 2'd2)));
+  a_skid_pointers: assert property (@(posedge clk) disable iff (!rst_n)
+                                    (2'(skid_write_pointer) + 2'd2 - 2'(skid_read_pointer)) % 2'd2 == skid_count % 2'd2);
+  a_skid_return_hops: assert property (@(posedge clk) disable iff (!rst_n)
+                                       !local_valid || (local_return_hops == (local_data[11:8] - local_data[7:4])));
   a_class_follows_type: assert property (@(posedge clk) disable iff (!rst_n)
                                          !(local_valid && local_head) || (local_class == header_class(local_data)));
   a_local_overflow: assert property (@(posedge clk) disable iff (!rst_n) !local_write || (queue_count < 4'(BUFFER_FLITS)));
