@@ -1190,8 +1190,9 @@ instead of eight, which already gives a full buffer, a full relay queue and
 a packet boundary inside the buffer, and a packet of three flits can be cut
 while its first flits have left. The timing that decides the protocol, the
 ready delay against the two register stages of a channel, does not depend
-on the buffer size. The run explores 6,477,966 states in about two minutes
-on four threads.
+on the buffer size. C's receiver has its two-flit skid stage, as in the
+design. The run explores 20,282,954 states in about seven minutes on six
+threads (run 035).
 
 It proves that no queue overflows, that credits stay within the buffer and
 are conserved on a live channel, that no flit sent before a reset arrives

@@ -130,9 +130,10 @@ Open (the sign-off and layout check items also in `signoff/pending`):
   walks) and one bit of the force unit's tile arbiter mask (the rate figure alone shows it). The tile keeps two
   that its inputs cannot reach (a carry-save majority bit for a negative operand in row 1, and a squares digit
   for dy at or below -32,769).
-- The link protocol model passes with cuts that keep it under five minutes (no reset while C computes, no
-  waiting queue at B, one owed halo sum, one edge), listed in model/README.rst; seven rows of its older
-  fault-injection table were not rerun on the extended model.
+- The link protocol model passes with cuts that keep it to about seven minutes on six threads (no reset while C
+  computes, no waiting queue or skid stage at B, one owed halo sum, one edge), listed in model/README.rst; seven
+  rows of its older fault-injection table were not rerun on the extended model, nor were the last two on the
+  model with C's skid stage.
 - The array bench leaves two cases unchecked: the monitor's guard for a cycle outside its history, which no bad
   input can reach, and a relayed packet that arrives already cut, which no run produces.
 
