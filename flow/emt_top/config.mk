@@ -34,6 +34,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_CONSTRAINTS = $(FLOW_DIR)/emt_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/emt_top/macros.tcl
+# Soft blockages keep global placement within 20 um of the spine (keep_out.tcl); the macro placer's area check
+# runs before them.
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/emt_top/keep_out.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -44,7 +47,8 @@ export SCAN_CHAINS = 2
 export SCAN_STITCH_BY_CLOCK = 1
 
 # Placement
-export PLACE_DENSITY = 0.55
+# With the keep-out the spine holds nearly all of the top's cells, about two thirds of its free area.
+export PLACE_DENSITY = 0.70
 # Global placement runs free. The e and w port buffers then move into the middle channel at their pins, and
 # the registers behind them to the spine's edge at the pins' height. The n and s port buffers and registers move
 # into the spine's end rows beside their pins. All of that happens before the setup repair.
