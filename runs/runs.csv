@@ -52,3 +52,6 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 034,2026-12-26,emt_top,3_place_034c,-328.2,-142870.6,,,,,,a0e0b10
 034,2026-12-26,emt_top,3_place_034e_study_two_entry_store_sum,-303.9,-33841.8,,,,,,ab2c75b+patch
 034,2026-12-26,emt_top,4_cts_repair_stopped_034d,-157.6,-120301.4,,,,,,ab2c75b
+035,2026-12-26,emt_top,3_place_035a,-252.0,-143300.8,,,,,,ad68b21
+035,2026-12-26,emt_top,3_place_035f,-137.9,-117781.7,,,,,119555,ad68b21+d42fa86
+035,2026-12-26,emt_top,4_cts_035f,-147.7,-124156.8,2.1,,,,,ad68b21+d42fa86

@@ -7,7 +7,7 @@ eight copies of one logic-only tile (`emt_tile`) each test one home particle aga
 record and run accepted pairs through an 8-8-8-1 INT8 MLP on a weight-stationary array of 8 x 2 multiply-accumulate
 cells.
 
-![Placed macro, run 034b at 350 x 350 um (files of 2e2e5a3): eight tiles (blue), SRAMs (orange) and the top's cells (green) in the spine, the tile channels and the end rows](runs/034-emt_top-placed.png)
+![Placed macro, run 035f at 350 x 350 um (files of ad68b21, flow of d42fa86): eight tiles (blue), SRAMs (orange) and the top's cells (green) in the spine, with the keep-outs beside it hatched](runs/035-emt_top-placed.png)
 
 The tile's layout is run 030's, rebuilt unchanged in run 033 from the files of commit f98df79 (the tile's
 sources have not changed since commit 7db1cb0) at the outline locked at RTL freeze (125.712 x 79.92 um). It is
@@ -20,21 +20,23 @@ region fills two stacks by return distance and holds ten runs on n and s, so tha
 count 1 stores every record; the halo-sum index is held in 10 bits; and the link input registers take their
 pins with no reset gate. Since commit cdf4ff8 the top's SDC gives the link ports 534 ps outside, so that
 sign-off holds each copy to the 375 ps inside that two abutted copies need. For timing, the present RTL (commit
-2e2e5a3, which ab2c75b equals) gives each link's waiting queue its own phase registers and reads the head of
-each link's local queue and of each force result buffer from a front register, with every documented latency
-kept. Placed (run 034b), the top fills 63.1% of the spine against the 52% limit and misses setup by 301.7 ps at
-placement on 1,276 endpoints (TNS -30.1 ns), against 473.0 ps on 2,259 at run 033's second placement. Its tree
-step's repair then stood at -157.6 ps (TNS -120.3 ns after 45 minutes, run 034d), worst on the front registers, whose load follows the top's ready late in
-the cycle across the spine; runs 034c to 034e are described in runs/034-top-front-registers-placed.rst. In this
-README the bench, coverage and mutant figures come from commit 2e2e5a3, the placement figures from the files
-of 2e2e5a3 (run 034b) and 687d644 (run 033), and the tile's sign-off from those of f98df79.
+ad68b21) gives each link's waiting queue its own phase registers, hands each link's local queue to the top
+through a two-flit skid stage whose ready is a flop, and reads each force result buffer from a two-entry output
+stage, so that neither the top's ready nor the arbiter's pop loads a wide register; every documented latency is
+kept. Since commit d42fa86 soft blockages keep global placement within 20 um of the spine. Run 035f, the first
+top of the present RTL through its tree step, fills 62.2% of the spine against the 52% limit and misses setup by
+137.9 ps at placement on 2,055 endpoints (TNS -117.8 ns); after the tree its repair ended at -146.8 ps (TNS
+-121.9 ns), worst from the sequencer's node phase copies through the dispatch into the region tables, logic of
+one cycle across half the spine (runs/035-skid-stages-and-keep-out.rst). In this README the bench, coverage,
+mutant and size figures come from commit ad68b21, the placement and tree figures from its files (run 035f), and
+the tile's sign-off from those of f98df79.
 
 The last routed top, run 031, is of the RTL before these changes (files of commit 96debf7). The sign-off command
 read setup -30.1 ps at SS and hold -10.8 ps at FF on it, with slew and clock slew open and LVS, IR, routing, the
 gate-level bench and the logic checks passing. Its figures, and those of runs 026 to 029 in the table, describe
 that earlier design and the flow that built it, not the present RTL. Sign-off is the machine's `signoff`
 command, which this project needs; only its SIGNOFF PASS counts as signed off. Records:
-runs/034-top-front-registers-placed.rst, runs/033-mended-rtl-placed.rst, runs/032-top-eco-held-wire-route.rst, runs/031-top-detailed-route.rst,
+runs/035-skid-stages-and-keep-out.rst, runs/034-top-front-registers-placed.rst, runs/033-mended-rtl-placed.rst, runs/032-top-eco-held-wire-route.rst, runs/031-top-detailed-route.rst,
 runs/030-new-tile-tree-and-top-trunk.rst and runs/028-top-signoff-and-eco-on-run-027.rst. Integration notes for
 the chip are in `doc/integration.rst`.
 
@@ -47,18 +49,18 @@ Figures marked "earlier RTL" were measured on layouts of the RTL before commit f
 | target | specification | measured | source |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | PASS at the locked outline (setup +10.4 ps at SS, hold +5.8 ps at FF, drc, lvs, ir, gatesim, equiv, die-area goal); clock latency 227.8 ps and skew 27.5 ps at SS (run 030) | layout run 030 rebuilt in run 033 (files of f98df79), sign-off run 033 |
-| top sign-off, present RTL | SIGNOFF PASS | not signed off: no routed top; run 034b placed (setup -301.7 ps at placement on 1,276 endpoints, TNS -30.1 ns, ideal clocks), tree step stopped with its repair at -157.6 ps | run 034b (files of 2e2e5a3) |
+| top sign-off, present RTL | SIGNOFF PASS | not signed off: no routed top; run 035f through the tree step (setup -137.9 ps at placement on 2,055 endpoints, TNS -117.8 ns, ideal clocks; -146.8 ps and TNS -121.9 ns where the tree step's repair ended) | run 035f (files of ad68b21, flow of d42fa86) |
 | top sign-off, run 031, earlier RTL | SIGNOFF PASS | not signed off: slack (setup -30.1 ps at SS on 79 endpoints, hold -10.8 ps at FF on 10), electrical (82 slew pins at SS) and clocks (39 register clock pins up to 133.3 ps at TT on one leaf) open; lvs, ir, routing, equiv, rtl and the rest pass; drc, mutants and the goals did not report | run 031 (layout from the files of 96debf7, sign-off at fc8cda8) |
 | top ECO, run 032, earlier RTL | SIGNOFF PASS | a try on run 031 met setup (+10.7 ps at SS) and hold (+4.3 ps at FF) and sign-off passed slack, electrical, clocks and gatesim on it, but lvs found 190 shorts from a fault in the held-wire route, since fixed; the fixed stage has not finished on any layout | run 032 (files of e94d41a) |
-| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | present RTL: -301.7 ps at placement, -157.6 ps where the tree step's repair was stopped (run 034b); earlier RTL: -30.1 ps at SS routed (run 031) | runs 034 and 031 |
-| link ports | flops with no logic to the pin, 375 ps inside the copy | input registers take their pins with no reset gate since f3faac8: `make link-ports` passes on the synthesized top (544 bits, only buffers between pin and register; 12 gated bits on the earlier RTL) and the floorplan check's link-path item passes on run 034b's placed top; outputs straight from the register's QN; registers n 7.9 and s 7.6 um from their pins, e 8.6 and w 9.6 um past the tile column, that is about 135 um from their pins (run 034b placed); 375 ps inside is held by 534 ps outside in the function SDC since cdf4ff8, which sign-off has not yet checked on a routed top | run 034b, make link-ports |
+| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | present RTL: -137.9 ps at placement, -146.8 ps at the end of the tree step's repair (run 035f); earlier RTL: -30.1 ps at SS routed (run 031) | runs 035 and 031 |
+| link ports | flops with no logic to the pin, 375 ps inside the copy | input registers take their pins with no reset gate since f3faac8: `make link-ports` passes on the synthesized top (544 bits, only buffers between pin and register; 12 gated bits on the earlier RTL) and the floorplan check's link-path item passes on run 035f's placed top; outputs straight from the register's QN; registers n 8.2 and s 7.2 um from their pins, e 10.5 and w 10.9 um past the tile column, that is about 135 um from their pins (run 035f placed); 375 ps inside is held by 534 ps outside in the function SDC since cdf4ff8, which sign-off has not yet checked on a routed top | run 035f, make link-ports |
 | sustained MLP rate, dense workload | at least 870 edges per kcycle on the specification's dense workload (particles spread through one cell, neighbors' halo sums during the walk) | 593 (96,328 edges in 162,224 cycles): missed, listed in signoff/pending | bench `+test=dense`, CI |
 | broadcast rate, sparse workload | at least 7,800 pairs per kcycle | 7,870 | bench `+test=sparse`, CI |
-| size | about 233,000 cells as placed (requirements); about 454,000 routed after the specification's size correction | earlier RTL: about 453,700 routed, fill and decap aside (8 x 43,344 + 106,907, taps included); present RTL: 122,692 placed top cells before the tree (run 034b) | runs 026 and 034b |
+| size | about 233,000 cells as placed (requirements); about 454,000 routed after the specification's size correction | earlier RTL: about 453,700 routed, fill and decap aside (8 x 43,344 + 106,907, taps included); present RTL: 119,555 placed top cells before the tree (run 035f) | runs 026 and 035f |
 | tile cells (locked ceiling) | 54,000, synthesis at most 1.5 x | 36,282 at synthesis (sign-off) | run 033 |
-| top cells (locked ceiling) | 73,000 at synthesis, corrected at RTL freeze from the first estimate of 17,000 | 101,342 logic cells (113,180 with buffers and ties), within sign-off's ceiling of 1.5 x (size check PASS) | sign-off size check on run 034b's synthesis |
+| top cells (locked ceiling) | 73,000 at synthesis, corrected at RTL freeze from the first estimate of 17,000 | 100,510 logic cells (111,357 with buffers and ties), within sign-off's ceiling of 1.5 x (size check PASS) | sign-off size check on run 035a's synthesis (files of ad68b21) |
 | outline | square, whole number of 50 um bump pitches; locked die-area goals 122,500 um2 and 10,066 um2 | built: 350 x 350 um (122,500 um2), tiles 125.712 x 79.92 um (10,047 um2), spine 96.4 um | run 033 |
-| utilization | 60% per tile, 52% at the top | tile 59.1% (sign-off); top 63.1% of its spine at placement, floorplan check FAIL (earlier RTL: 47.3%, run 028) | runs 033, 034b and 028 |
+| utilization | 60% per tile, 52% at the top | tile 59.1% (sign-off); top 62.2% of its spine at placement, floorplan check FAIL (earlier RTL: 47.3%, run 028) | runs 033, 035f and 028 |
 | channels between tiles | at most 10 um | 2.016 um, 9.984 um at mid-height | run 033, floorplan check |
 | clock insertion and skew | 600 ps and 100 ps flat (tile share 300 ps) | earlier RTL: run 027 routed, at SS, insertion 774.8 ps, skew 246.1 ps, tile pins 89.1 ps apart, top 94.9 ps after the tiles (all seven items missed at SS, three at FF); run 030 at global route (flow estimate): insertion 498.1 ps, flat skew 85.3 ps, all within budget | run 028 on run 027; run 030 |
 | flat timing | met across the hierarchy | earlier RTL: func setup -43.3 ps at SS, hold -8.1 ps at SS and -24.1 ps at FF; shift hold -31.5 ps at FF | run 028 on run 027 |
@@ -66,7 +68,7 @@ Figures marked "earlier RTL" were measured on layouts of the RTL before commit f
 | Liberty port arcs | within 10 ps of the routed netlist | tile views: 488 of 488 arcs at SS, TT and FF, worst 4.4 ps; earlier RTL's macro models: 1,748 arcs at each corner, largest difference 0.0 ps | runs 028 and 029 |
 | coverage | 90% of lines and branches | passes on both levels (sign-off coverage check) | CI |
 | mutants | the sign-off command's bars | top passes, four older survivors left; tile passes | CI |
-| scan | 2 chains per tile, 2 at the top, shift intact | earlier RTL: 18 chains shift intact on the routed top (16 x 2,882, 2 x 8,720); present RTL: top chains of 11,610 and 11,611 flops on the placed top, shift not run | run 028 on run 027; run 034b |
+| scan | 2 chains per tile, 2 at the top, shift intact | earlier RTL: 18 chains shift intact on the routed top (16 x 2,882, 2 x 8,720); present RTL: top chains of 11,638 and 11,639 flops on the placed top, shift not run | run 028 on run 027; run 035f |
 | control outputs after reset | none unknown (four-state) | earlier RTL: none on the routed tile (4 of 4) and the routed top (18 of 18); not run on the present RTL | run 028 on run 027 |
 | idle standard-cell power | at most 15% of sustained at TT | earlier RTL: 6.32% (7.5 mW idle against 119.2 mW sustained); not run on the present RTL | run 028 on run 027 |
 | pin matching | opposite edges at the same offset, layer and order | 4 x 68 pairs match, 350 um = 7 bump pitches | run 033, floorplan check |
@@ -84,8 +86,9 @@ Closed:
   waiting queue (a packet that its phase cannot take no longer blocks the halo sums behind it), two stacks and ten
   runs in the n and s halo regions (the schedule with record hop count 0 or 1 stores every record), the 10-bit
   halo-sum index and link input registers without a reset gate. Since commit 3a876e0 (and 2e2e5a3 for the
-  result buffers), phase registers for each link and front registers at the local queues' and the result
-  buffers' heads, with the same latencies, each with assertions seen to fail on a mutated copy. Each mend has a bench run that failed before it
+  result buffers), phase registers for each link and front registers at the local queues' heads; since commit
+  ad68b21 a two-flit skid stage behind each local queue and a two-entry output stage in each result buffer, with
+  the same latencies, each with assertions seen to fail on a mutated copy. Each mend has a bench run that failed before it
   (`done_wait`, `config`, `boundary`, `timesteps`, `same_particle`) and `make link-ports` in CI. Reference model,
   the link protocol model with the waiting queue and, as a second configuration that must deadlock, the single
   local queue (`make model`). Both benches pass with coverage and mutants in CI, and the region tables' proof
@@ -94,23 +97,19 @@ Closed:
 
 Open (the sign-off and layout check items also in `signoff/pending`):
 
-- The top of the present RTL is not laid out past its tree step. Run 033 missed setup by 559.1 ps and then
-  473.0 ps at placement, worst from the sequencer's phase flags and the waiting queues' heads. The present RTL
-  (phase registers for each link, front registers at the heads of the local queues and of the force result
-  buffers) places at -301.7 ps on 1,276 endpoints (TNS -30.1 ns, run 034b). Its tree step's repair started at
-  -378.1 ps and stood at -157.6 ps from its 743rd iteration to its 2,480th, when it was stopped (TNS -134.9 ns
-  to -120.3 ns, run 034d), worst on the front registers: their load follows
-  the top's ready, which runs from the position arbiter, the force unit and the sequencer through the dispatch
-  and the waiting queue, and the placer puts the load gates by the queue entries, up to 140 um of wire from
-  the register. A study with two-entry store and sum registers in each dispatch (scripts/studies/
-  dispatch_two_entry_store_and_sum.patch, not in the RTL) placed at -303.9 ps and -33.8 ns: the ready into the
-  fronts then starts at the sequencer instead. Known next steps are a register slice on each local stream (the
-  documented latencies would move by one cycle) and placement guidance for the link units, which the placer
-  spreads into the tile channels. No route, ECO or
-  sign-off has run on the present RTL.
-- The top's utilization: 63.1% of the spine at placement against 52% (run 034b), since the waiting queues, the
-  ten-run region tables and the front registers sit in the locked 350 um outline; about 1,900 um2 of the top's
-  cells (run 034b) are placed in the tile channels and end rows beside the spine.
+- The top of the present RTL is not laid out past its tree step. Run 035f places at -137.9 ps on 2,055
+  endpoints (TNS -117.8 ns), and its tree step's repair ran to its end at -146.8 ps on 1,959 endpoints (TNS
+  -121.9 ns). About 500 of the failing endpoints, and the worst, are paths from the sequencer's node phase
+  copies through a waiting queue's head select, the dispatch and the sequencer's counts into the region
+  tables, whose registers and logic spread over 180 um of the spine; the send engine's scan into its packet
+  queue and the dispatches' packet flags into the sequencer follow. The skid and output stages of commit ad68b21
+  removed run 034's misses at the front registers, and the keep-out the detours through the end rows (run 035a:
+  -252.0 ps at placement without it). Known next steps are a register between the dispatch's accepted record and
+  the region tables, whose effect on the documented latencies is not yet worked out, and placement guidance for
+  the region tables. No route, ECO or sign-off has run on the present RTL.
+- The top's utilization: 62.2% of the spine at placement against 52% (run 035f), since the waiting queues, the
+  ten-run region tables and the link and result-buffer stages sit in the locked 350 um outline; with the
+  keep-out, 181 um2 of the top's cells stand outside the spine, most of them port and repair buffers.
 - The dense rate: 593 edges per kcycle on the specification's dense workload against 870 (each tile accepts
   different records, so the broadcast stops whenever one tile's edge FIFO is full while the others run dry, and
   the neighbors' halo sums take scatter-add cycles during the walk).
