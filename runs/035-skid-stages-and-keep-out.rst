@@ -158,3 +158,7 @@ endpoints (TNS -124.2 ns) and hold +2.1 ps. The node phase copies into the regio
 packet and stack registers make up the worst groups (-147.7 to -107.4 ps, about 500 endpoints), then the send
 engine's scan cell into its packet queue (-132.7 ps, 48) and the dispatches' packet flags into the sequencer's
 awaited sums (-122.7 ps, 64).
+
+The last two rows of the model's fault-injection table were run again on the model with C's skid stage, each as
+a copy with one change: halo sums that wait while the waiting queue holds a packet deadlock after 227,263 states,
+and a waiting queue kept when the peer's ready falls lets a flit from before a reset through after 23,388 states.

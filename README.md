@@ -131,8 +131,8 @@ Open (the sign-off and layout check items also in `signoff/pending`):
   for dy at or below -32,769).
 - The link protocol model passes with cuts that keep it to about seven minutes on six threads (no reset while C
   computes, no waiting queue or skid stage at B, one owed halo sum, one edge), listed in model/README.rst; seven
-  rows of its older fault-injection table were not rerun on the extended model, nor were the last two on the
-  model with C's skid stage.
+  rows of its older fault-injection table were not rerun on the extended model (the last two were, on the model
+  with C's skid stage).
 - The array bench leaves two cases unchecked: the monitor's guard for a cycle outside its history, which no bad
   input can reach, and a relayed packet that arrives already cut, which no run produces.
 
