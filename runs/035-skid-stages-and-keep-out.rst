@@ -162,3 +162,35 @@ awaited sums (-122.7 ps, 64).
 The last two rows of the model's fault-injection table were run again on the model with C's skid stage, each as
 a copy with one change: halo sums that wait while the waiting queue holds a packet deadlock after 227,263 states,
 and a waiting queue kept when the peer's ready falls lets a flit from before a reset through after 23,388 states.
+
+Where the region tables stand after the tree (035f, propagated clocks, placement parasitics): paths into their
+registers miss by up to 147.7 ps, paths out of them by up to 63.3 ps (a home cell end into the send engine's
+packet queue), and hold into them has 14.1 ps to spare. Their 5,157 register clock pins arrive from 496.4 to
+580.5 ps. Delaying the whole table clock would gain about 40 ps on the worst paths and cost hold repair, so it
+is not a cure.
+
+Global route (035f)
+-------------------
+
+``make -f flow/Makefile top-global-route`` (flow/emt_top/global_route.tcl) on 035f's tree: the route ends with no
+overflow after its extra iterations, 25.95% of the resources used (M2 39.4%, M3 49.5%, M4 27.7%, M5 40.2%, M6
+9.6%, M7 8.0%) and 1,387,759 um of wire (the placed 034d top, routed globally before its tree as a probe, had
+1,580,034 um and also no overflow). On the global route's parasitics setup read -274.9 ps (TNS -191.0 ns) and
+hold -10.9 ps before repair. Repair of slew and load added 50 buffers. Timing repair with a 20 ps margin on every
+endpoint started at -176.7 ps on 2,766 endpoints and ended at -127.6 ps on 2,399 (TNS -85.6 ns), stuck on the
+region tables' stack counts from its 380th iteration; the hold repair that follows started from 184 endpoints
+at -12.4 ps. The incremental routes after both repairs wrote no congestion report, which the router writes only
+when overflow remains (the main route wrote one at its fifth extra iteration, none at its end). At the end of
+the step: setup -134.2 ps, TNS -89.5 ns, hold +4.7 ps. The step took about 45 minutes.
+
+Open after run 035
+------------------
+
+The top is not routed, and its timing is not near closure: detailed routing waits for a layout that meets
+timing at global route. The misses are logic of one cycle across the spine rather than detours. A register
+between each dispatch's store events and the region tables would take the worst group off the phase and
+dispatch logic, but the tables' store addresses and accept flags then need the pending event added back, the
+region tables' proof and its one-cycle-late cell-end property change with it, and the feeder's and send
+engine's reads of the tables move a cycle; that is not yet worked out. A smaller step in the same direction is
+to write the home region's cell ends a cycle late, as the halo runs' already are (144 endpoints at -144.0 ps
+after the tree).

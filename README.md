@@ -24,10 +24,12 @@ ad68b21) gives each link's waiting queue its own phase registers, hands each lin
 through a two-flit skid stage whose ready is a flop, and reads each force result buffer from a two-entry output
 stage, so that neither the top's ready nor the arbiter's pop loads a wide register; every documented latency is
 kept. Since commit d42fa86 soft blockages keep global placement within 20 um of the spine. Run 035f, the first
-top of the present RTL through its tree step, fills 62.2% of the spine against the 52% limit and misses setup by
-137.9 ps at placement on 2,055 endpoints (TNS -117.8 ns); after the tree its repair ended at -146.8 ps (TNS
--121.9 ns), worst from the sequencer's node phase copies through the dispatch into the region tables, logic of
-one cycle across half the spine (runs/035-skid-stages-and-keep-out.rst). In this README the bench, coverage,
+top of the present RTL through its tree step and global route, fills 62.2% of the spine against the 52% limit
+and misses setup by 137.9 ps at placement on 2,055 endpoints (TNS -117.8 ns); after the tree its repair ended at
+-146.8 ps (TNS -121.9 ns), and after the global route's repair setup reads -134.2 ps (TNS -89.5 ns) and hold
++4.7 ps, with no routing overflow. The worst paths run from the sequencer's node phase copies through the
+dispatch into the region tables, logic of one cycle across half the spine
+(runs/035-skid-stages-and-keep-out.rst). In this README the bench, coverage,
 mutant and size figures come from commit ad68b21, the placement and tree figures from its files (run 035f), and
 the tile's sign-off from those of f98df79.
 
@@ -49,10 +51,10 @@ Figures marked "earlier RTL" were measured on layouts of the RTL before commit f
 | target | specification | measured | source |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | PASS at the locked outline (setup +10.4 ps at SS, hold +5.8 ps at FF, drc, lvs, ir, gatesim, equiv, die-area goal); clock latency 227.8 ps and skew 27.5 ps at SS (run 030) | layout run 030 rebuilt in run 033 (files of f98df79), sign-off run 033 |
-| top sign-off, present RTL | SIGNOFF PASS | not signed off: no routed top; run 035f through the tree step (setup -137.9 ps at placement on 2,055 endpoints, TNS -117.8 ns, ideal clocks; -146.8 ps and TNS -121.9 ns where the tree step's repair ended) | run 035f (files of ad68b21, flow of d42fa86) |
+| top sign-off, present RTL | SIGNOFF PASS | not signed off: no routed top; run 035f through the global route (setup -137.9 ps at placement on 2,055 endpoints, TNS -117.8 ns, ideal clocks; -146.8 ps and TNS -121.9 ns where the tree step's repair ended; -134.2 ps, TNS -89.5 ns and hold +4.7 ps after the global route's repair, no overflow) | run 035f (files of ad68b21, flow of d42fa86) |
 | top sign-off, run 031, earlier RTL | SIGNOFF PASS | not signed off: slack (setup -30.1 ps at SS on 79 endpoints, hold -10.8 ps at FF on 10), electrical (82 slew pins at SS) and clocks (39 register clock pins up to 133.3 ps at TT on one leaf) open; lvs, ir, routing, equiv, rtl and the rest pass; drc, mutants and the goals did not report | run 031 (layout from the files of 96debf7, sign-off at fc8cda8) |
 | top ECO, run 032, earlier RTL | SIGNOFF PASS | a try on run 031 met setup (+10.7 ps at SS) and hold (+4.3 ps at FF) and sign-off passed slack, electrical, clocks and gatesim on it, but lvs found 190 shorts from a fault in the held-wire route, since fixed; the fixed stage has not finished on any layout | run 032 (files of e94d41a) |
-| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | present RTL: -137.9 ps at placement, -146.8 ps at the end of the tree step's repair (run 035f); earlier RTL: -30.1 ps at SS routed (run 031) | runs 035 and 031 |
+| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | present RTL: -137.9 ps at placement, -146.8 ps at the end of the tree step's repair, -134.2 ps at global route (run 035f); earlier RTL: -30.1 ps at SS routed (run 031) | runs 035 and 031 |
 | link ports | flops with no logic to the pin, 375 ps inside the copy | input registers take their pins with no reset gate since f3faac8: `make link-ports` passes on the synthesized top (544 bits, only buffers between pin and register; 12 gated bits on the earlier RTL) and the floorplan check's link-path item passes on run 035f's placed top; outputs straight from the register's QN; registers n 8.2 and s 7.2 um from their pins, e 10.5 and w 10.9 um past the tile column, that is about 135 um from their pins (run 035f placed); 375 ps inside is held by 534 ps outside in the function SDC since cdf4ff8, which sign-off has not yet checked on a routed top | run 035f, make link-ports |
 | sustained MLP rate, dense workload | at least 870 edges per kcycle on the specification's dense workload (particles spread through one cell, neighbors' halo sums during the walk) | 593 (96,328 edges in 162,224 cycles): missed, listed in signoff/pending | bench `+test=dense`, CI |
 | broadcast rate, sparse workload | at least 7,800 pairs per kcycle | 7,870 | bench `+test=sparse`, CI |
@@ -97,16 +99,18 @@ Closed:
 
 Open (the sign-off and layout check items also in `signoff/pending`):
 
-- The top of the present RTL is not laid out past its tree step. Run 035f places at -137.9 ps on 2,055
-  endpoints (TNS -117.8 ns), and its tree step's repair ran to its end at -146.8 ps on 1,959 endpoints (TNS
-  -121.9 ns). About 500 of the failing endpoints, and the worst, are paths from the sequencer's node phase
+- The top of the present RTL is not laid out past its global route. Run 035f places at -137.9 ps on 2,055
+  endpoints (TNS -117.8 ns), its tree step's repair ran to its end at -146.8 ps on 1,959 endpoints (TNS
+  -121.9 ns), and its global route has no overflow and reads -134.2 ps (TNS -89.5 ns) after repair. About 500
+  of the failing endpoints after the tree, and the worst, are paths from the sequencer's node phase
   copies through a waiting queue's head select, the dispatch and the sequencer's counts into the region
   tables, whose registers and logic spread over 180 um of the spine; the send engine's scan into its packet
   queue and the dispatches' packet flags into the sequencer follow. The skid and output stages of commit ad68b21
   removed run 034's misses at the front registers, and the keep-out the detours through the end rows (run 035a:
-  -252.0 ps at placement without it). Known next steps are a register between the dispatch's accepted record and
-  the region tables, whose effect on the documented latencies is not yet worked out, and placement guidance for
-  the region tables. No route, ECO or sign-off has run on the present RTL.
+  -252.0 ps at placement without it). Known next steps are a register between the dispatches' store events and
+  the region tables (the store addresses, the tables' proof and the readers' timing change with it, not yet
+  worked out) and, smaller, writing the home cell ends a cycle late as the halo runs' are. No detailed route,
+  ECO or sign-off has run on the present RTL.
 - The top's utilization: 62.2% of the spine at placement against 52% (run 035f), since the waiting queues, the
   ten-run region tables and the link and result-buffer stages sit in the locked 350 um outline; with the
   keep-out, 181 um2 of the top's cells stand outside the spine, most of them port and repair buffers.
