@@ -895,8 +895,11 @@ cycle after it becomes valid. The feeder and the send engine are the only
 units that read them. The feeder starts on a start command and the send
 engine on a send command, and a command is taken only while no node packet
 is in progress on any link, so the last record's cell ends have landed by
-the cycle in which either unit starts. No layout has been built with the
-late writes yet.
+the cycle in which either unit starts. Every layout since run 025 has the
+late writes. The home region's 16 cell ends are written a cycle late in the
+same way, from a registered store enable, cell mask and end value, since
+run 035's tree step found all 144 of their registers missing setup by
+144.0 ps, on loads that hang on the dispatch's record and the node phase.
 
 An assertion in the RTL checks in every bench run that the copies equal the
 last run's words while a run is valid. ``make proofs`` proves by k-induction

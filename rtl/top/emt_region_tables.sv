@@ -99,12 +99,33 @@ module emt_region_tables
     end
   end
 
+  // The home cell ends are written a cycle after the record that moves them, from a registered store enable, cell
+  // mask and end value, as the halo runs' cell ends are: after the tree of run 035 their loads, which hang on the
+  // dispatch's record and the node phase, missed setup by 144.0 ps on all 144 registers.
+  logic        home_write;
+  logic [15:0] home_write_mask;
+  logic [8:0]  home_write_end;
+
+  always_ff @(posedge clk) begin
+    if (home_reset)
+      home_write <= 1'b0;
+    else
+      home_write <= home_store;
+  end
+
+  always_ff @(posedge clk) begin
+    home_write_mask <= home_suffix;
+    home_write_end <= home_end_next;
+  end
+
   for (genvar slot = 0; slot < 16; slot++) begin : gen_home_cell
     logic [8:0] cell_end;
 
     always_ff @(posedge clk) begin
-      if (home_reset || (home_store && home_suffix[slot]))
-        cell_end <= home_end_next;
+      if (home_reset)
+        cell_end <= 9'd0;
+      else if (home_write && home_write_mask[slot])
+        cell_end <= home_write_end;
     end
 
     assign home_cell_end[slot] = cell_end;
