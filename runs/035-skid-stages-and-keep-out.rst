@@ -6,7 +6,9 @@ with the files of commit ad68b21:
 
 * 035a: the flow as it stood (commit 3e11bc4), in build/flow;
 * 035f: the flow of commit d42fa86 (soft blockages beside the spine, target density 0.70), in a build folder
-  of its own, through the tree step and the global route.
+  of its own, through the tree step and the global route;
+* 035g: the files of commit 9b04cf5, whose region tables write the home cell ends a cycle late, with the same
+  flow and build folder.
 
 It also measures the dense rate at ``ARRAY_COLUMNS`` = 1 for the specification and reruns the link model.
 
@@ -138,9 +140,9 @@ The node phase path runs from the phase copy through the waiting queue's head se
 the sequencer's count into the region tables, whose registers and logic spread from y 37 to 220 um of the spine
 (the worst path visits 78, 118, 50 and 37 um). It is logic of one cycle across half the spine, not a detour.
 
-The picture runs/035-emt_top-placed.png shows 035f's placed top (``make images``' scripts on its placed
-database): the top's cells fill the spine and stop at the keep-outs (hatched), apart from the port buffers and
-a few repair buffers in the middle channel.
+The picture runs/035-emt_top-placed.png shows 035g's placed top (``make images``' scripts on its placed
+database; 035f's looks the same): the top's cells fill the spine and stop at the keep-outs (hatched), apart from
+the port buffers and a few repair buffers in the middle channel.
 
 Tree step (035f)
 ----------------
@@ -183,6 +185,47 @@ at -12.4 ps. The incremental routes after both repairs wrote no congestion repor
 when overflow remains (the main route wrote one at its fifth extra iteration, none at its end). At the end of
 the step: setup -134.2 ps, TNS -89.5 ns, hold +4.7 ps. The step took about 45 minutes.
 
+Home cell ends a cycle late (035g)
+----------------------------------
+
+After 035f's tree all 144 home cell-end registers missed by 144.0 ps. Commit 9b04cf5 writes them a cycle after
+their record from a registered store enable, cell mask and end value, as the halo runs' cell ends have been
+written since run 025; the feeder and the send engine start only on a command, which waits until no node
+packet is in progress on any link. Sign-off's lock, design, bench (dense 593, sparse 7,870), coverage and
+mutants (the same four older survivors) pass on it.
+
+035g placed from synthesis in 035f's build folder with the same flow: 111,226 cells in the flow's synthesis
+report, 153 um2 of cells outside the spine, spine utilization 62.2% (20,726 of 33,312 um2, 119,424 cells), and
+every other floorplan check item passes (link registers n 7.9, e 11.1, s 7.1 and w 11.8 um from their pins; two
+scan chains of 11,651 flops). The placement step's repair started at -473.8 ps on 2,961 endpoints and ended at
+-99.8 ps on 1,861 (TNS -90.0 ns). The endpoint listing reads -94.2 ps on 1,772 endpoints (TNS -76.3 ns):
+
+==========  =====  ===============================================================================
+worst (ps)  count  from, to
+==========  =====  ===============================================================================
+-94.2       170    link s skid stage's held flag, region tables' run fields
+-86.3       1      sequencer node phase copy, its unexpected-packet flag
+-85.7       20     sequencer command phase copies, region tables' match counts
+-79.4       63     link s peer ready register, link s output data registers
+-77.3       66     link s skid stage's held flag, region tables' run counts
+-73.9       59     sequencer node phase copies, region tables' stack counts
+==========  =====  ===============================================================================
+
+The home cell ends still miss, by up to 67.2 ps (all 144, against 137.9 ps in 035f): their loads no longer
+wait for the record, but their synchronous clear still follows the begin command's decode, which comes from the
+node phase through the dispatch and the command arbiter (``table_clear``), as does the clear of every other
+table register. Much of the gain over 035f is the placement's own variation: paths that the change does not touch
+moved as much (the send engine's scan into its packet queue from -123.7 to -69.1 ps, link n's credit into its
+output data from -105.5 to -35.1 ps, the feeder's halo pending flags into its first-run registers from -98.3 ps
+to passing).
+
+035g's tree step: 43, 6 and 30 standard cells were moved off the macros before its three legalizations, and
+legalization moved cells by at most 13.7 um. The trunk balance put two buffers ahead of the tiles: tile pins
+305.0 to 305.8 ps, the tiles' registers at 508.2 ps and the top's at 519.3 ps. Timing repair started at
+-147.3 ps on 2,290 endpoints (TNS -169.2 ns) and ended at -83.2 ps on 1,403 (TNS -54.3 ns), worst on the
+region tables' region counts. The hold repair inserted 4,015 buffers to a 15 ps margin and 643 more on scan
+inputs to 5 ps. The step took about 35 minutes.
+
 Open after run 035
 ------------------
 
@@ -192,5 +235,5 @@ between each dispatch's store events and the region tables would take the worst 
 dispatch logic, but the tables' store addresses and accept flags then need the pending event added back, the
 region tables' proof and its one-cycle-late cell-end property change with it, and the feeder's and send
 engine's reads of the tables move a cycle; that is not yet worked out. A smaller step in the same direction is
-to write the home region's cell ends a cycle late, as the halo runs' already are (144 endpoints at -144.0 ps
-after the tree).
+to write the home region's cell ends a cycle late, which 035g does; their clear, like every table register's,
+still follows the begin command's decode, and a clear a cycle late would need node packets held for that cycle.
