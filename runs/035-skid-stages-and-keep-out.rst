@@ -224,7 +224,11 @@ legalization moved cells by at most 13.7 um. The trunk balance put two buffers a
 305.0 to 305.8 ps, the tiles' registers at 508.2 ps and the top's at 519.3 ps. Timing repair started at
 -147.3 ps on 2,290 endpoints (TNS -169.2 ns) and ended at -83.2 ps on 1,403 (TNS -54.3 ns), worst on the
 region tables' region counts. The hold repair inserted 4,015 buffers to a 15 ps margin and 643 more on scan
-inputs to 5 ps. The step took about 35 minutes.
+inputs to 5 ps. The step took about 35 minutes. The endpoint listing after the tree (propagated clocks,
+placement parasitics) reads -84.3 ps on 1,487 endpoints (TNS -56.5 ns) and hold +4.3 ps: the node phase copies
+into the region tables' counts and run totals (-84.3 to -74.9 ps), the send engine's scan into its packet queue
+(-82.2 ps, 48), link n's data input registers from their pins (-81.6 ps, 30 endpoints, with the ports' 534 ps
+outside), and the node phase copies into the sequencer's awaited sums (-78.9 ps, 58).
 
 Open after run 035
 ------------------
