@@ -230,10 +230,18 @@ into the region tables' counts and run totals (-84.3 to -74.9 ps), the send engi
 (-82.2 ps, 48), link n's data input registers from their pins (-81.6 ps, 30 endpoints, with the ports' 534 ps
 outside), and the node phase copies into the sequencer's awaited sums (-78.9 ps, 58).
 
+035g's global route (``make -f flow/Makefile top-global-route NUM_CORES=12``): no overflow at the end of the
+main route (its 5th, 10th and 15th extra iterations still had some), 25.76% of the resources used (M2 39.3%,
+M3 49.8%, M5 38.9%) and 1,381,930 um of wire; setup -144.3 ps (TNS -67.4 ns) and hold -13.9 ps on the global
+route's parasitics before repair. Repair of slew and load added 84 buffers; timing repair with the 20 ps margin
+ended at -46.7 ps on 1,733 endpoints (TNS -19.2 ns against the margin), and hold repair added 481 buffers and
+218 more on scan inputs. The incremental routes wrote no congestion report. At the end of the step: setup
+-74.6 ps, TNS -21.1 ns, hold +4.9 ps. The step took about 53 minutes.
+
 Open after run 035
 ------------------
 
-The top is not routed, and its timing is not near closure: detailed routing waits for a layout that meets
+The top is not routed, and its timing is not met: detailed routing waits for a layout that meets
 timing at global route. The misses are logic of one cycle across the spine rather than detours. A register
 between each dispatch's store events and the region tables would take the worst group off the phase and
 dispatch logic, but the tables' store addresses and accept flags then need the pending event added back, the

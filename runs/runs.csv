@@ -58,3 +58,4 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 035,2026-12-26,emt_top,5_1_grt_035f,-134.2,-89512.5,4.7,0,,,,ad68b21+d42fa86
 035,2026-12-26,emt_top,3_place_035g,-94.2,-76252.5,,,,,119424,9b04cf5+d42fa86
 035,2026-12-26,emt_top,4_cts_035g,-84.3,-56501.0,4.3,,,,,9b04cf5+d42fa86
+035,2026-12-26,emt_top,5_1_grt_035g,-74.6,-21097.7,4.9,0,,,,9b04cf5+d42fa86

@@ -25,9 +25,9 @@ through a two-flit skid stage whose ready is a flop, reads each force result buf
 stage (both since ad68b21), and writes the home cell ends a cycle after their record; every documented latency
 is kept. Since commit d42fa86 soft blockages keep global placement within 20 um of the spine. Run 035g, the
 present RTL with that flow, fills 62.2% of the spine against the 52% limit, misses setup by 94.2 ps at placement
-on 1,772 endpoints (TNS -76.3 ns), and its tree step's repair ended at -83.2 ps on 1,403 endpoints (TNS
--54.3 ns). Run 035f, of commit ad68b21, went on through the global route: no overflow, and setup -134.2 ps (TNS
--89.5 ns) and hold +4.7 ps after repair. The worst paths run from the sequencer's phase copies and the links'
+on 1,772 endpoints (TNS -76.3 ns), its tree step's repair ended at -83.2 ps on 1,403 endpoints (TNS
+-54.3 ns), and its global route ends with no overflow and, after repair, setup -74.6 ps (TNS -21.1 ns) and hold
++4.9 ps on the global route's parasitics. The worst paths run from the sequencer's phase copies and the links'
 skid stages through the dispatch into the region tables, logic of one cycle across half the spine
 (runs/035-skid-stages-and-keep-out.rst). In this README the bench, coverage and mutant figures come from commit
 9b04cf5, the size figures from ad68b21, the placement and tree figures from the files of 9b04cf5 (run 035g)
@@ -51,10 +51,10 @@ Figures marked "earlier RTL" were measured on layouts of the RTL before commit f
 | target | specification | measured | source |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | PASS at the locked outline (setup +10.4 ps at SS, hold +5.8 ps at FF, drc, lvs, ir, gatesim, equiv, die-area goal); clock latency 227.8 ps and skew 27.5 ps at SS (run 030) | layout run 030 rebuilt in run 033 (files of f98df79), sign-off run 033 |
-| top sign-off, present RTL | SIGNOFF PASS | not signed off: no routed top; run 035g through the tree step (setup -94.2 ps at placement on 1,772 endpoints, TNS -76.3 ns, ideal clocks; -83.2 ps on 1,403 endpoints and TNS -54.3 ns where the tree step's repair ended); run 035f (ad68b21) through the global route (-134.2 ps, TNS -89.5 ns and hold +4.7 ps after its repair, no overflow) | runs 035g (files of 9b04cf5) and 035f (files of ad68b21), flow of d42fa86 |
+| top sign-off, present RTL | SIGNOFF PASS | not signed off: no detailed route; run 035g through the global route (setup -94.2 ps at placement on 1,772 endpoints, TNS -76.3 ns, ideal clocks; -83.2 ps and TNS -54.3 ns where the tree step's repair ended; -74.6 ps, TNS -21.1 ns and hold +4.9 ps after the global route's repair, no overflow) | runs 035g (files of 9b04cf5) and 035f (files of ad68b21), flow of d42fa86 |
 | top sign-off, run 031, earlier RTL | SIGNOFF PASS | not signed off: slack (setup -30.1 ps at SS on 79 endpoints, hold -10.8 ps at FF on 10), electrical (82 slew pins at SS) and clocks (39 register clock pins up to 133.3 ps at TT on one leaf) open; lvs, ir, routing, equiv, rtl and the rest pass; drc, mutants and the goals did not report | run 031 (layout from the files of 96debf7, sign-off at fc8cda8) |
 | top ECO, run 032, earlier RTL | SIGNOFF PASS | a try on run 031 met setup (+10.7 ps at SS) and hold (+4.3 ps at FF) and sign-off passed slack, electrical, clocks and gatesim on it, but lvs found 190 shorts from a fault in the held-wire route, since fixed; the fixed stage has not finished on any layout | run 032 (files of e94d41a) |
-| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | present RTL: -94.2 ps at placement, -83.2 ps at the end of the tree step's repair (run 035g); earlier RTL: -30.1 ps at SS routed (run 031) | runs 035 and 031 |
+| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | present RTL: -94.2 ps at placement, -83.2 ps at the end of the tree step's repair, -74.6 ps at global route (run 035g); earlier RTL: -30.1 ps at SS routed (run 031) | runs 035 and 031 |
 | link ports | flops with no logic to the pin, 375 ps inside the copy | input registers take their pins with no reset gate since f3faac8: `make link-ports` passes on the synthesized top (544 bits, only buffers between pin and register; 12 gated bits on the earlier RTL) and the floorplan check's link-path item passes on run 035g's placed top; outputs straight from the register's QN; registers n 7.9 and s 7.1 um from their pins, e 11.1 and w 11.8 um past the tile column, that is about 135 um from their pins (run 035g placed); 375 ps inside is held by 534 ps outside in the function SDC since cdf4ff8, which sign-off has not yet checked on a routed top | run 035g, make link-ports |
 | sustained MLP rate, dense workload | at least 870 edges per kcycle on the specification's dense workload (particles spread through one cell, neighbors' halo sums during the walk) | 593 (96,328 edges in 162,224 cycles): missed, listed in signoff/pending | bench `+test=dense`, CI |
 | broadcast rate, sparse workload | at least 7,800 pairs per kcycle | 7,870 | bench `+test=sparse`, CI |
@@ -100,10 +100,10 @@ Closed:
 
 Open (the sign-off and layout check items also in `signoff/pending`):
 
-- The top of the present RTL is not laid out past its tree step, and its timing is not near closure. Run 035g
-  (commit 9b04cf5) places at -94.2 ps on 1,772 endpoints (TNS -76.3 ns), and its tree step's repair ended at
-  -83.2 ps on 1,403 endpoints (TNS -54.3 ns). Run 035f, of commit ad68b21 before the home cell-end change, went
-  through the global route with no overflow and read -134.2 ps (TNS -89.5 ns) after repair. The worst paths
+- The top of the present RTL is not laid out past its global route, and its timing is not met. Run 035g
+  (commit 9b04cf5) places at -94.2 ps on 1,772 endpoints (TNS -76.3 ns), its tree step's repair ended at
+  -83.2 ps on 1,403 endpoints (TNS -54.3 ns), and its global route has no overflow and reads -74.6 ps (TNS
+  -21.1 ns) and hold +4.9 ps after repair (run 035f, of commit ad68b21: -134.2 ps). The worst paths
   run from the sequencer's phase copies and the links' skid stages through a waiting queue's head select and
   the dispatch into the region tables, whose registers and logic spread over 180 um of the spine, and the
   tables' clear follows the begin command's decode through the same logic. The skid and output stages removed
