@@ -30,7 +30,7 @@ on 1,772 endpoints (TNS -76.3 ns), its tree step's repair ended at -83.2 ps on 1
 +4.9 ps on the global route's parasitics. The worst paths run from the sequencer's phase copies and the links'
 skid stages through the dispatch into the region tables, logic of one cycle across half the spine
 (runs/035-skid-stages-and-keep-out.rst). In this README the bench, coverage and mutant figures come from commit
-9b04cf5, the size figures from ad68b21, the placement and tree figures from the files of 9b04cf5 (run 035g)
+9b04cf5, the size figures from ad68b21, the placement, tree and global-route figures from the files of 9b04cf5 (run 035g)
 unless marked 035f, and the tile's sign-off from those of f98df79.
 
 The last routed top, run 031, is of the RTL before these changes (files of commit 96debf7). The sign-off command
