@@ -868,9 +868,36 @@ gates of their own. Their gates would sit on the table's gated branch,
 about 200 ps ahead of the registers that decode the loads, and the header
 match that decides a load does not fit in what is left of the cycle (run
 012). The send engine's packet queue loads its two entries through enable
-multiplexers for the same reason: its push waits on the select of one
-cell's end among the 28 runs of 16 cell ends in the run tables, and behind
-entry gates it missed by about 100 ps at global route (run 019).
+multiplexers for the same reason: its push waits on the scanned cell's
+end, and behind entry gates it missed by about 100 ps at global route (run
+019). The send engine reads that end a cycle ahead, from the 28 runs of 16
+cell ends in the run tables, into a register of its own: cell 0 of a run
+while the run opens, and the next cell in each cycle in which the scan
+moves on. The cell to read is itself a register, so the select of one end
+among them starts and ends at flops, and the scan step compares and queues
+from flops; with the select in the scan step, its paths into the packet
+queue missed setup by up to 82.2 ps after the tree in run 035g. A record
+stored into a region while a send of that region runs may be missed in any
+case (*Strathspey-EMT interface*, section *Where requests meet*), so the
+early read changes nothing that the interface promises, and an assertion
+checks in every bench run that the register equals the scanned cell's end
+whenever the tables held still.
+
+Begin clears the status flags in the cycle it is taken, and the region
+tables and the expected halo-sum counts one cycle later, from a register,
+so that the clear of the tables' several thousand registers starts at a
+flop and not at the command decode behind the dispatches. Nothing reaches
+the tables or the counts in that cycle: a command that waits stops new node
+packets from the next cycle, halo-sum words wait in the clear phases, and
+begin is taken only with the force unit idle. Assertions check both in
+every bench run.
+
+The sequencer keeps five registered copies of the phase, one for each
+link's waiting queue and one for its own command grant, and synthesis keeps
+them apart. Run 035g's synthesis had merged its four copies into one
+register beside the sequencer, from which the phase reached the waiting
+queues, the dispatches and back through the command decode into the region
+tables, and those paths missed setup by up to 84.3 ps after the tree.
 
 The header match compares a header with copies of the fields of each
 stack's last run rather than with the run words. For the last run of each

@@ -7,3 +7,7 @@ source $::env(FLOW_DIR)/emt_top/unit_clocks.tcl
 source $::env(FLOW_DIR)/emt_top/port_clocks.tcl
 source $::env(FLOW_DIR)/emt_top/trunk_balance.tcl
 source $::env(FLOW_DIR)/scripts/post_clock_tree.tcl
+
+# Hold buffers on the link input paths back to the hold margin, where their setup falls short
+source $::env(FLOW_DIR)/emt_top/link_hold_trim.tcl
+::trim_link_hold $::env(HOLD_SLACK_MARGIN) 20

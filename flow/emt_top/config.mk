@@ -53,6 +53,10 @@ export PLACE_DENSITY = 0.70
 # the registers behind them to the spine's edge at the pins' height. The n and s port buffers and registers move
 # into the spine's end rows beside their pins. All of that happens before the setup repair.
 export PLACE_AFTER_GLOBAL_TCL = $(FLOW_DIR)/emt_top/link_register_placement.tcl
+# The n and s output registers are held at their pins through global placement, so that their transmitters
+# are placed towards them (link_output_anchors.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/emt_top/link_output_anchors.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/emt_top/post_global_place.tcl
 
 # Clock tree
 # The tree builder sees only the top's registers and unit clock gates. Memories join the register tree after the

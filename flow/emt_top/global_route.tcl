@@ -30,6 +30,8 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   estimate_parasitics -global_routing
   source $::env(FLOW_DIR)/scripts/scan_hold_repair.tcl
   ::repair_timing_scan_margin
+  source $::env(FLOW_DIR)/emt_top/link_hold_trim.tcl
+  ::trim_link_hold $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \

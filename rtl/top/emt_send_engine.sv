@@ -90,28 +90,78 @@ module emt_send_engine
   logic                           region_last;
   logic                           last_run;
 
-  // end of the scanned cell in every run, then the run being scanned
+  // The scanned cell's end is read from the tables a cycle ahead into a register of its own: cell 0 of the run
+  // in SCAN_INIT, and the next cell in every SCAN_CELL cycle that moves on. The cell select then ends at that
+  // register, and the scan step compares and queues from flops. A record stored into a region while a send of
+  // that region runs may be missed (Strathspey-EMT interface, section Where requests meet), so a read a cycle
+  // early is within the rules. The cell to read is a register of its own, 0 while a run opens and the scanned
+  // cell plus one after, so the selects of the tables' cell ends start at flops.
+  logic [3:0] read_cell;
+  logic       read_load;
+  logic [8:0] read_end;
+  logic [8:0] cell_end_ahead;
+
+  assign read_load = (scan_state == SCAN_INIT) || ((scan_state == SCAN_CELL) && !(cell_used && packet_full));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_cell <= '0;
+    end else begin
+      case (scan_state)
+        SCAN_IDLE: read_cell <= '0;
+        SCAN_INIT: read_cell <= 4'd1;
+        default: begin
+          if (!(cell_used && packet_full))
+            read_cell <= scan_cell + 4'd2;
+        end
+      endcase
+      if (run_done)
+        read_cell <= '0;
+    end
+  end
+
+  a_read_cell: assert property (@(posedge clk) disable iff (!rst_n)
+                                ((scan_state != SCAN_INIT) || (read_cell == 4'd0))
+                                && ((scan_state != SCAN_CELL) || (read_cell == scan_cell + 4'd1)));
+
   for (genvar region = 0; region < 4; region++) begin : gen_region
     for (genvar run = 0; run < HALO_RUNS; run++) begin : gen_run
-      assign run_end_at_cell[region][run] = run_cell_end[region][run][scan_cell];
+      assign run_end_at_cell[region][run] = run_cell_end[region][run][read_cell];
     end
   end
 
   assign halo_region = 2'(scan_region - 3'd1);
+  assign read_end = (scan_region == REGION_HOME) ? home_cell_end[read_cell]
+                                                 : {1'b0, run_end_at_cell[halo_region][scan_run]};
+
+  always_ff @(posedge clk) begin
+    if (read_load)
+      cell_end_ahead <= read_end;
+  end
 
   always_comb begin
     if (scan_region == REGION_HOME) begin
       run_enabled = source_select[0];
       run_stack_bit = 1'b0;
       run_start = '0;
-      cell_end = home_cell_end[scan_cell];
     end else begin
       run_enabled = source_select[scan_region] && run_valid[halo_region][scan_run];
       run_stack_bit = run_stack[halo_region][scan_run];
       run_start = {2'b00, run_first[halo_region][scan_run]};
-      cell_end = {1'b0, run_end_at_cell[halo_region][scan_run]};
     end
   end
+
+  assign cell_end = cell_end_ahead;
+
+  // With the tables unchanged since the read, the register holds the scanned cell's end.
+  logic [8:0] live_end;
+
+  assign live_end = (scan_region == REGION_HOME) ? home_cell_end[scan_cell]
+                                                 : {1'b0, run_cell_end[halo_region][scan_run][scan_cell]};
+
+  a_end_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+                                ((scan_state == SCAN_CELL) && $stable(home_cell_end) && $stable(run_cell_end))
+                                |-> (cell_end_ahead == live_end));
 
   // Runs are valid from the first slot on, so a region ends at its first run that is not valid or not selected.
   assign cell_used = (cell_end != scan_start);

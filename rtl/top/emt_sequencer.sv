@@ -140,6 +140,11 @@ module emt_sequencer
   // node packet can start alongside it. The register keeps the links' head decode out of each other's ready paths.
   logic command_waiting;
   logic command_ok;
+  logic [4:0] phase_copy_command;
+  logic [4:0] phase_copy_node;
+
+  assign command_phase = phase_copy_command[3:0];
+  assign node_phase = phase_copy_node[3:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -150,8 +155,8 @@ module emt_sequencer
 
   // The phases alone decide whether a packet at a local queue's head goes to its waiting queue. Every other
   // condition below ends by itself.
-  assign command_ok = command_phase[0] && command_waiting && (grant == 4'd0) && (node_in_progress == 4'd0);
-  assign node_allowed = node_phase[0] && !command_waiting;
+  assign command_ok = phase_copy_command[4] && command_waiting && (grant == 4'd0) && (node_in_progress == 4'd0);
+  assign node_allowed = phase_copy_node[4] && !command_waiting;
 
   for (genvar link = 0; link < 4; link++) begin : gen_takeable
     logic [3:0] request_type;
@@ -179,7 +184,24 @@ module emt_sequencer
 
   assign region_block = blocked;
   assign sum_hold = (state == STATE_CLEAR_SETTLE) || (state == STATE_CLEARING);
-  assign table_clear = command_valid && (command_type == PKT_BEGIN);
+
+  // Begin clears the status flags at once, and the region tables and the expected halo-sum counts a cycle later
+  // from a register, so the tables' clear starts at a flop. Nothing reaches either in that cycle: a command that
+  // waits stops new node packets from the next cycle, halo-sum words wait in the clear phases, and begin is taken
+  // only with the force unit idle.
+  logic begin_taken;
+
+  assign begin_taken = command_valid && (command_type == PKT_BEGIN);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      table_clear <= 1'b0;
+    else
+      table_clear <= begin_taken;
+  end
+
+  a_clear_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+                                  !table_clear || (!record_sent && (sum_written == 4'd0) && (sum_discard == 4'd0)));
 
   // A region is read only when no halo-sum word for it waits at a dispatch and the guard has run out since the
   // last one left, which covers the three stages from the force unit's issue register to its memory write. Other
@@ -276,13 +298,14 @@ module emt_sequencer
   end
 
   // The waiting queues' phases are registered from the next state, so their divert and head selection start at
-  // flops. Each link's waiting queue has its own copy, placed beside it, and copy 0 also serves the command grant
-  // here. Every copy equals the decode of the present state in every cycle.
-  for (genvar copy = 0; copy < 4; copy++) begin : g_phase
-    (* keep *) logic command_copy;
-    (* keep *) logic node_copy;
+  // flops. Each link's waiting queue has a copy of its own, which placement puts beside it, and a fifth copy serves
+  // the command grant here. Every copy equals the decode of the present state in every cycle, so keep stops
+  // synthesis from merging them.
+  for (genvar copy = 0; copy < 5; copy++) begin : g_phase
+    logic command_copy;
+    logic node_copy;
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
         command_copy <= 1'b1;
         node_copy <= 1'b1;
@@ -293,8 +316,8 @@ module emt_sequencer
       end
     end
 
-    assign command_phase[copy] = command_copy;
-    assign node_phase[copy] = node_copy;
+    assign phase_copy_command[copy] = command_copy;
+    assign phase_copy_node[copy] = node_copy;
 
     a_command_phase: assert property (@(posedge clk) disable iff (!rst_n) command_copy == (state == STATE_IDLE));
     a_node_phase: assert property (@(posedge clk) disable iff (!rst_n)
@@ -421,10 +444,10 @@ module emt_sequencer
       run_table_flag <= 1'b0;
       unexpected_flag <= 1'b0;
     end else begin
-      cut_flag <= (cut_flag && !table_clear) || (cut_event != 4'd0);
-      overflow_flag <= (overflow_flag && !table_clear) || overflow_event;
-      run_table_flag <= (run_table_flag && !table_clear) || run_table_event;
-      unexpected_flag <= (unexpected_flag && !table_clear) || (unexpected_event != 4'd0);
+      cut_flag <= (cut_flag && !begin_taken) || (cut_event != 4'd0);
+      overflow_flag <= (overflow_flag && !begin_taken) || overflow_event;
+      run_table_flag <= (run_table_flag && !begin_taken) || run_table_event;
+      unexpected_flag <= (unexpected_flag && !begin_taken) || (unexpected_event != 4'd0);
     end
   end
 

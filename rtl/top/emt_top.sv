@@ -1239,6 +1239,10 @@ module emt_top
     .gated_clk (table_clk)
   );
 
+  // The tables' clear comes a cycle after begin is taken, and no node packet is taken in between.
+  a_table_clear_alone: assert property (@(posedge clk) disable iff (!rst_n)
+                                        !(table_clear && ((node_header != 4'd0) || (node_record != 4'd0))));
+
   emt_unit_gate #(
     .LINGER (2)
   ) u_send_gate (
