@@ -42,7 +42,8 @@ proc ::row_gaps {row x0 x1 blocked} {
 }
 
 # Packs chains of cells into rows in order, at most a row's share of chains in each row and fewer where a row is
-# short, from the side that the edge names (w: from the west end, e: from the east end), within x0 to x1
+# short, from the side that the edge names (w: from the west end, e: from the east end), within x0 to x1. Chains
+# that the shares leave over, where short rows took fewer, go in a second pass into the room left in any row.
 proc ::pack_rows {chains rows edge x0 x1 blocked site_width} {
   set share [expr {int(ceil([llength $chains] / double([llength $rows])))}]
   set cells 0
@@ -50,73 +51,84 @@ proc ::pack_rows {chains rows edge x0 x1 blocked site_width} {
   set depth 0
   set start [expr {$edge eq "w" ? $x0 : $x1}]
   set next 0
-  foreach row $rows {
-    if {$next >= [llength $chains]} {
-      break
-    }
-    set gaps [::row_gaps $row $x0 $x1 $blocked]
-    if {$edge eq "e"} {
-      set gaps [lreverse $gaps]
-    }
-    if {![llength $gaps]} {
-      continue
-    }
-    set gap 0
-    set cursor [expr {$edge eq "w" ? [lindex $gaps 0 0] : [lindex $gaps 0 1]}]
-    set origin [[$row getBBox] xMin]
-    set y [[$row getBBox] yMin]
-    set taken 0
-    while {$taken < $share && $next < [llength $chains]} {
-      # The whole chain must fit in what is left of the row
-      set spots {}
-      set try_gap $gap
-      set try_cursor $cursor
-      foreach inst [lindex $chains $next] {
-        set width [[$inst getMaster] getWidth]
-        set x ""
-        while {$try_gap < [llength $gaps]} {
-          lassign [lindex $gaps $try_gap] left right
-          if {$edge eq "w"} {
-            set x [expr {$origin + $site_width * int(ceil(($try_cursor - $origin) / double($site_width)))}]
-            if {$x + $width <= $right} {
-              set try_cursor [expr {$x + $width}]
-              break
-            }
-          } else {
-            set x [expr {$origin + $site_width * int(floor(($try_cursor - $width - $origin) / double($site_width)))}]
-            if {$x >= $left} {
-              set try_cursor $x
-              break
-            }
-          }
-          set x ""
-          incr try_gap
-          if {$try_gap < [llength $gaps]} {
-            set try_cursor [lindex $gaps $try_gap [expr {$edge eq "w" ? 0 : 1}]]
-          }
-        }
-        if {$x eq ""} {
-          break
-        }
-        lappend spots $inst $x
-      }
-      if {[llength $spots] != 2 * [llength [lindex $chains $next]]} {
+  set packed {}
+  foreach pass {1 2} {
+    if {$pass == 2} {
+      if {$next >= [llength $chains]} {
         break
       }
-      foreach {inst x} $spots {
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $y
-        lappend ::placed_after_global [$inst getName]
-        set depth [expr {max($depth, abs($x - $start))}]
-        incr cells
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-          incr flops
-        }
+      set share [llength $chains]
+      set blocked [concat $blocked $packed]
+    }
+    foreach row $rows {
+      if {$next >= [llength $chains]} {
+        break
       }
-      set gap $try_gap
-      set cursor $try_cursor
-      incr taken
-      incr next
+      set gaps [::row_gaps $row $x0 $x1 $blocked]
+      if {$edge eq "e"} {
+        set gaps [lreverse $gaps]
+      }
+      if {![llength $gaps]} {
+        continue
+      }
+      set gap 0
+      set cursor [expr {$edge eq "w" ? [lindex $gaps 0 0] : [lindex $gaps 0 1]}]
+      set origin [[$row getBBox] xMin]
+      set y [[$row getBBox] yMin]
+      set taken 0
+      while {$taken < $share && $next < [llength $chains]} {
+        # The whole chain must fit in what is left of the row
+        set spots {}
+        set try_gap $gap
+        set try_cursor $cursor
+        foreach inst [lindex $chains $next] {
+          set width [[$inst getMaster] getWidth]
+          set x ""
+          while {$try_gap < [llength $gaps]} {
+            lassign [lindex $gaps $try_gap] left right
+            if {$edge eq "w"} {
+              set x [expr {$origin + $site_width * int(ceil(($try_cursor - $origin) / double($site_width)))}]
+              if {$x + $width <= $right} {
+                set try_cursor [expr {$x + $width}]
+                break
+              }
+            } else {
+              set x [expr {$origin + $site_width * int(floor(($try_cursor - $width - $origin) / double($site_width)))}]
+              if {$x >= $left} {
+                set try_cursor $x
+                break
+              }
+            }
+            set x ""
+            incr try_gap
+            if {$try_gap < [llength $gaps]} {
+              set try_cursor [lindex $gaps $try_gap [expr {$edge eq "w" ? 0 : 1}]]
+            }
+          }
+          if {$x eq ""} {
+            break
+          }
+          lappend spots $inst $x
+        }
+        if {[llength $spots] != 2 * [llength [lindex $chains $next]]} {
+          break
+        }
+        foreach {inst x} $spots {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x $y
+          lappend packed $inst
+          lappend ::placed_after_global [$inst getName]
+          set depth [expr {max($depth, abs($x - $start))}]
+          incr cells
+          if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr flops
+          }
+        }
+        set gap $try_gap
+        set cursor $try_cursor
+        incr taken
+        incr next
+      }
     }
   }
   if {$next < [llength $chains]} {
