@@ -30,14 +30,21 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   estimate_parasitics -global_routing
   source $::env(FLOW_DIR)/scripts/scan_hold_repair.tcl
   ::repair_timing_scan_margin
-  source $::env(FLOW_DIR)/emt_top/link_hold_trim.tcl
-  ::trim_link_hold $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
   global_connect
+  estimate_parasitics -global_routing
+
+  # Hold buffers on the link input paths back to the hold margin, on the parasitics of the legalized and routed
+  # repair. Removing a buffer makes no overlap, and the nets that it joins are routed again.
+  source $::env(FLOW_DIR)/emt_top/link_hold_trim.tcl
+  global_route -start_incremental
+  ::trim_link_hold $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN)
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_link_hold_trim.rpt
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

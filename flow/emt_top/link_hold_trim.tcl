@@ -44,7 +44,11 @@ proc ::link_hold_buffers {port} {
 proc ::trim_link_hold {margin setup_target} {
   set removed 0
   set ports 0
-  foreach port [get_ports -quiet link_*_in_*] {
+  set inputs [get_ports -quiet link_*_in_*]
+  if {![llength $inputs]} {
+    error "link hold trim: no link input ports"
+  }
+  foreach port $inputs {
     set name [get_full_name $port]
     set touched 0
     while {1} {
