@@ -216,6 +216,38 @@ foreach edge {w e} {
     lappend chains $chain
   }
 
+  # The design repair's repeaters between the port buffer and the register served the wire to where global
+  # placement had left the register. Packed beside it at the spine's edge they drive nothing farther and only
+  # push the registers deeper into the spine (run 036c: 237 gates and repeaters of the w link, registers up to
+  # 35.0 um past the tile column), so they are removed, and the design repair after this placement buffers the
+  # channel wire where it needs it.
+  set repeaters {}
+  set kept {}
+  foreach chain $chains {
+    set rest {}
+    foreach inst $chain {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend repeaters $inst
+      } else {
+        lappend rest $inst
+      }
+    }
+    lappend kept $rest
+  }
+  set chains $kept
+  set names {}
+  foreach inst $repeaters {
+    set cell [sta::find_instance [$inst getName]]
+    if {$cell eq "NULL" || $cell eq ""} {
+      error "link register placement: no timing instance for [$inst getName]"
+    }
+    lappend names [get_full_name $cell]
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "Link register placement: [llength $names] repeaters removed from the $edge chains"
+
   # Cells that stay put: taps and macros
   set blocked {}
   foreach inst [$block getInsts] {
