@@ -83,6 +83,10 @@ package emt_bench_pkg;
     int relay_checks;
     int relay_worst;
 
+    // records loaded into the macro, which its send packets must match; null leaves them unchecked
+    emt_macro_model loaded;
+    int sent_checks;
+
     // per-cycle history of the macro's output, for the relay bound
     int history_owner[$];
     bit history_valid[$];
@@ -131,6 +135,8 @@ package emt_bench_pkg;
       flits_sent = 0;
       relay_checks = 0;
       relay_worst = 0;
+      loaded = null;
+      sent_checks = 0;
       both_previous = 0;
       both_earlier = 0;
       reset_previous = 1;
@@ -389,6 +395,8 @@ package emt_bench_pkg;
       if (keep_received)
         received.push_back(packet);
       last_of_type[header_type(packet.header)] = packet;
+      if (loaded != null && header_type(packet.header) == TYPE_NODE && !relayed(packet))
+        check_sent_records(packet);
       if (expect_relay.size() > 0 && packet.same_as(expect_relay[0])) begin
         check_relay_bound(packet, expect_relay[0].source);
         void'(expect_relay.pop_front());
@@ -411,6 +419,102 @@ package emt_bench_pkg;
       if (expect_relay.size() > 0)
         fail($sformatf("  next relayed packet %s differs: %s", expect_relay[0].text(),
                        packet.difference(expect_relay[0])));
+    endfunction
+
+    // whether a packet is a relayed one that the agent waits for
+    function bit relayed(emt_packet packet);
+      if (expect_relay.size() > 0 && packet.same_as(expect_relay[0]))
+        return 1;
+      foreach (optional[k])
+        if (optional[k].source != null && packet.same_as(optional[k]))
+          return 1;
+      return 0;
+    endfunction
+
+    // Every node packet that the macro sends itself comes from a send command, and its header names one cell of
+    // one run (Strathspey-EMT interface, sections Timestep and Halo runs). Its records must be exactly the
+    // records loaded into the source region with that cell in that run, in order, from the base index on. The
+    // bench stores no record into a region while a send of that region runs, so the loaded records stand as
+    // they were when the send was taken.
+    function void check_sent_records(emt_packet packet);
+      logic [63:0] header;
+      int region;
+      int cell_index;
+      int base;
+      int count;
+      int stack;
+      int position;
+      int run_first;
+      int run_end;
+      emt_region area;
+      emt_stack place;
+      string problem;
+      header = packet.header;
+      region = header_region(header);
+      cell_index = int'(header[19:16]);
+      base = header_base(header);
+      count = header_count(header);
+      sent_checks++;
+      problem = "";
+      if (header[12] != 1'b0)
+        problem = "destination is home";
+      else if (region > 4)
+        problem = "source region is a reserved code";
+      else if (count == 0)
+        problem = "count is 0";
+      else if (region == REGION_HOME) begin
+        problem = loaded_records_differ(packet, cell_index, base, 0, loaded.home_record.size(), loaded.home_record,
+                                        loaded.home_cell);
+      end else begin
+        area = loaded.halo[region];
+        stack = (base >= HALO_CAPACITY) ? 1 : 0;
+        position = base - stack * HALO_CAPACITY;
+        place = area.stack[stack];
+        run_first = -1;
+        run_end = -1;
+        foreach (area.runs[r]) begin
+          if (area.runs[r].stack == stack && position >= area.runs[r].start &&
+              position < area.runs[r].start + area.runs[r].count) begin
+            run_first = area.runs[r].start;
+            run_end = area.runs[r].start + area.runs[r].count;
+          end
+        end
+        if (run_first < 0)
+          problem = $sformatf("no run of the region holds index %0d (%0d records loaded in stack %0d)", base,
+                              place.records.size(), stack);
+        else
+          problem = loaded_records_differ(packet, cell_index, position, run_first, run_end, place.records,
+                                          place.cells);
+      end
+      if (problem != "")
+        fail($sformatf("send: node packet %016h (region %0d, cell %0d, base %0d, count %0d) disagrees with the loaded records: %s",
+                       header, region, cell_index, base, count, problem));
+    endfunction
+
+    // first disagreement of a packet with the loaded records of one run, from the record at position on,
+    // or an empty string
+    function string loaded_records_differ(emt_packet packet, int cell_index, int position, int run_first,
+                                          int run_end, ref logic [63:0] records[$], ref int cells[$]);
+      int base;
+      base = header_base(packet.header);
+      if (position < run_first || position + header_count(packet.header) > run_end)
+        return $sformatf("the run holds %0d records from index %0d, the packet names %0d from index %0d",
+                         run_end - run_first, base - (position - run_first), header_count(packet.header), base);
+      if (packet.payload.size() != header_count(packet.header))
+        return $sformatf("%0d records in the payload", packet.payload.size());
+      if (position > run_first && cells[position - 1] == cell_index)
+        return $sformatf("index %0d was loaded with cell %0d and is left out", base - 1, cell_index);
+      foreach (packet.payload[k]) begin
+        if (cells[position + k] != cell_index)
+          return $sformatf("record %0d (index %0d) was loaded with cell %0d", k, base + k, cells[position + k]);
+        if (packet.payload[k] !== records[position + k])
+          return $sformatf("record %0d (index %0d) is %016h, loaded %016h", k, base + k, packet.payload[k],
+                           records[position + k]);
+      end
+      if (position + packet.payload.size() < run_end && cells[position + packet.payload.size()] == cell_index)
+        return $sformatf("index %0d was loaded with cell %0d and is left out", base + packet.payload.size(),
+                         cell_index);
+      return "";
     endfunction
 
     // A relayed packet that the macro's receiver cut arrives shorter than its header states and ends at

@@ -37,6 +37,7 @@ package emt_top_runs_pkg;
     int sum_spread_percent;
     logic [63:0] work_home[$];
     int work_home_cell[$];
+    int sends_expected[5];
 
     function new(string name);
       test_name = name;
@@ -46,6 +47,8 @@ package emt_top_runs_pkg;
       rng = new(64'd7 + 64'(name.len()));
       foreach (side[l])
         side[l] = new();
+      foreach (sends_expected[l])
+        sends_expected[l] = 0;
       clear_delays();
     endfunction
 
@@ -70,9 +73,9 @@ package emt_top_runs_pkg;
     function void finish_run();
       for (int l = LINK_N; l <= LINK_W; l++) begin
         if (link[l] != null)
-          $display("link %s: %0d packets and %0d flits in, %0d flits out, %0d relayed packets checked, worst %0d cycles",
+          $display("link %s: %0d packets and %0d flits in, %0d flits out, %0d relayed packets checked, worst %0d cycles, %0d sent node packets checked",
                    link_name(l), link[l].packets_received, link[l].flits_received, link[l].flits_sent,
-                   link[l].relay_checks, link[l].relay_worst);
+                   link[l].relay_checks, link[l].relay_worst, link[l].sent_checks);
       end
       if (bench_errors == 0) begin
         $display("run %s: %0d cycles, no errors", test_name, bench_cycle);
@@ -270,8 +273,11 @@ package emt_top_runs_pkg;
       link_work work;
       for (int l = LINK_N; l <= LINK_W; l++) begin
         work = side[l];
-        foreach (model.outbox[l].items[k])
+        foreach (model.outbox[l].items[k]) begin
           work.neighbor_packets.push_back(model.outbox[l].items[k]);
+          if (header_type(model.outbox[l].items[k].header) == TYPE_NODE)
+            sends_expected[l]++;
+        end
       end
     endfunction
 
@@ -2457,6 +2463,8 @@ package emt_top_runs_pkg;
     endtask
 
     task run();
+      for (int l = LINK_N; l <= LINK_W; l++)
+        link[l].loaded = model;
       tick(8);
       bench_reset_n = 1;
       tick(4);
@@ -2494,6 +2502,12 @@ package emt_top_runs_pkg;
       foreach (link[l])
         if (l > 0 && link[l].optional.size() > 0)
           $display("link %s: %0d optional packets did not arrive", link_name(l), link[l].optional.size());
+
+      // every node packet of a send command was held against the loaded records
+      for (int l = LINK_N; l <= LINK_W; l++)
+        assert (link[l].sent_checks == sends_expected[l])
+        else bench_error($sformatf("link %s: %0d of %0d node packets of send commands checked against the loaded records",
+                                   link_name(l), link[l].sent_checks, sends_expected[l]));
       finish_run();
     endtask
   endclass
