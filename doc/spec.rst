@@ -1036,6 +1036,21 @@ spine's end. In the placement of run 027 every n and s chain lies within
 edge. Every link output comes straight from a register's QN, because the
 register holds the inverted value.
 
+The n and s transmitters' output registers are held beside their pins
+through global placement, so that each transmitter stands at its own end
+of the spine: in run 035g, without that, the n transmitter stood at the
+south end beside the s receiver that fills its relay queue, and its credit
+and ready registers at the north pins reached it across the spine and back
+(-72.5 ps after the tree). Before the e and w chains are packed, the design
+repair's repeaters in them are removed, since beside the register they only
+push it deeper into the spine; the repair that follows buffers the channel
+wires. A link input's budget counts from a register clocked near the mean
+arrival, and the derates on the shared tree cost the n and s inputs about
+60 ps of setup at SS and as much hold at FF, so the hold repair strings
+eight or more buffers on each; after each hold repair the flow takes
+buffers off again, one at a time, wherever an input falls short of its
+setup target while its hold at FF stays at the 15 ps margin.
+
 RTL freeze
 ~~~~~~~~~~
 

@@ -59,3 +59,13 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 035,2026-12-26,emt_top,3_place_035g,-94.2,-76252.5,,,,,119424,9b04cf5+d42fa86
 035,2026-12-26,emt_top,4_cts_035g,-84.3,-56501.0,4.3,,,,,9b04cf5+d42fa86
 035,2026-12-26,emt_top,5_1_grt_035g,-74.6,-21097.7,4.9,0,,,,9b04cf5+d42fa86
+036,2026-12-27,emt_top,3_place_036a,-49.1,-8713.2,,,,,,ab83969-part
+036,2026-12-27,emt_top,4_cts_036a,-85.2,-31734.9,,,,,,ab83969-part
+036,2026-12-27,emt_top,3_place_036b,-20.1,-88.2,,,,,,ab83969-part+anchors
+036,2026-12-27,emt_top,4_cts_036b_trimmed,-1.4,-1.4,2.8,,,,,ab83969-part+83ba4c6
+036,2026-12-27,emt_top,5_1_grt_036b,-14.5,-103.7,-2.4,0,,,,ab83969-part+83ba4c6
+036,2026-12-27,emt_top,3_place_036c,-13.1,-87.0,,,,,117929,ab83969+640ed71
+036,2026-12-27,emt_top,4_cts_036c_trimmed,-6.7,-12.9,4.7,,,,,ab83969+640ed71+83ba4c6
+036,2026-12-27,emt_top,3_place_036d,0.8,0.0,,,,,117765,31c0803
+036,2026-12-27,emt_top,4_cts_036d,0.1,0.0,4.5,,,,,31c0803
+036,2026-12-27,emt_top,5_1_grt_036d,6.9,0.0,4.9,0,,,,31c0803

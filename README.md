@@ -7,7 +7,7 @@ eight copies of one logic-only tile (`emt_tile`) each test one home particle aga
 record and run accepted pairs through an 8-8-8-1 INT8 MLP on a weight-stationary array of 8 x 2 multiply-accumulate
 cells.
 
-![Placed macro, run 035f at 350 x 350 um (files of ad68b21, flow of d42fa86): eight tiles (blue), SRAMs (orange) and the top's cells (green) in the spine, with the keep-outs beside it hatched](runs/035-emt_top-placed.png)
+![Placed macro, run 036d at 350 x 350 um (files of commit 31c0803): eight tiles (blue), SRAMs (orange) and the top's cells (green) in the spine, with the keep-outs beside it hatched and the e and w port buffers and repeaters in the middle channel](runs/036-emt_top-placed.png)
 
 The tile's layout is run 030's, rebuilt unchanged in run 033 from the files of commit f98df79 (the tile's
 sources have not changed since commit 7db1cb0) at the outline locked at RTL freeze (125.712 x 79.92 um). It is
@@ -19,26 +19,30 @@ waiting queue of eight flits, so that halo sums pass a packet that waits for the
 region fills two stacks by return distance and holds ten runs on n and s, so that the schedule with record hop
 count 1 stores every record; the halo-sum index is held in 10 bits; and the link input registers take their
 pins with no reset gate. Since commit cdf4ff8 the top's SDC gives the link ports 534 ps outside, so that
-sign-off holds each copy to the 375 ps inside that two abutted copies need. For timing, the present RTL (commit
-9b04cf5) gives each link's waiting queue its own phase registers, hands each link's local queue to the top
-through a two-flit skid stage whose ready is a flop, reads each force result buffer from a two-entry output
-stage (both since ad68b21), and writes the home cell ends a cycle after their record; every documented latency
-is kept. Since commit d42fa86 soft blockages keep global placement within 20 um of the spine. Run 035g, the
-present RTL with that flow, fills 62.2% of the spine against the 52% limit, misses setup by 94.2 ps at placement
-on 1,772 endpoints (TNS -76.3 ns), its tree step's repair ended at -83.2 ps on 1,403 endpoints (TNS
--54.3 ns), and its global route ends with no overflow and, after repair, setup -74.6 ps (TNS -21.1 ns) and hold
-+4.9 ps on the global route's parasitics. The worst paths run from the sequencer's phase copies and the links'
-skid stages through the dispatch into the region tables, logic of one cycle across half the spine
-(runs/035-skid-stages-and-keep-out.rst). In this README the bench, coverage and mutant figures come from commit
-9b04cf5, the size figures from ad68b21, the placement, tree and global-route figures from the files of 9b04cf5 (run 035g)
-unless marked 035f, and the tile's sign-off from those of f98df79.
+sign-off holds each copy to the 375 ps inside that two abutted copies need. For timing, the present RTL hands
+each link's local queue to the top through a two-flit skid stage whose ready is a flop, reads each force result
+buffer from a two-entry output stage, writes the home cell ends a cycle after their record (commits ad68b21 and
+9b04cf5), and, since commit ab83969, reads the send engine's scanned cell end a cycle ahead from a registered
+cell index, clears the region tables a cycle after begin from a register, and keeps five phase copies apart in
+synthesis; every documented latency is kept. The flow keeps global placement within 20 um of the spine (since
+d42fa86), holds the n and s transmitter output registers at their pins through global placement, takes the hold
+repair's excess buffers off the link inputs after each hold repair, and packs the e and w link registers at the
+spine's edge without the design repair's repeaters (commits ab83969 to 31c0803). Run 036d, the present files
+(commit 31c0803; the bench check of e76f648 changes no layout), fills 61.6% of the spine against the 52% limit,
+ends its placement repair at +0.8 ps with no failing endpoint, and has no failing endpoint after the tree step
+(hold +4.5 ps) in the flow's own estimate. Its global route ends with no overflow and, after repair and the link
+hold trim, reads setup +6.9 ps (TNS 0) and hold +4.9 ps on the global route's parasitics
+(runs/036-read-ahead-late-clear-and-anchors.rst). In this README the bench, coverage and mutant figures come
+from commit ab83969 (the bench check from e76f648), the size figures from the synthesis of ab83969, the
+placement, tree and global-route figures from run 036d unless marked otherwise, and the tile's sign-off from the
+files of f98df79.
 
 The last routed top, run 031, is of the RTL before these changes (files of commit 96debf7). The sign-off command
 read setup -30.1 ps at SS and hold -10.8 ps at FF on it, with slew and clock slew open and LVS, IR, routing, the
 gate-level bench and the logic checks passing. Its figures, and those of runs 026 to 029 in the table, describe
 that earlier design and the flow that built it, not the present RTL. Sign-off is the machine's `signoff`
 command, which this project needs; only its SIGNOFF PASS counts as signed off. Records:
-runs/035-skid-stages-and-keep-out.rst, runs/034-top-front-registers-placed.rst, runs/033-mended-rtl-placed.rst, runs/032-top-eco-held-wire-route.rst, runs/031-top-detailed-route.rst,
+runs/036-read-ahead-late-clear-and-anchors.rst, runs/035-skid-stages-and-keep-out.rst, runs/034-top-front-registers-placed.rst, runs/033-mended-rtl-placed.rst, runs/032-top-eco-held-wire-route.rst, runs/031-top-detailed-route.rst,
 runs/030-new-tile-tree-and-top-trunk.rst and runs/028-top-signoff-and-eco-on-run-027.rst. Integration notes for
 the chip are in `doc/integration.rst`.
 
@@ -51,18 +55,18 @@ Figures marked "earlier RTL" were measured on layouts of the RTL before commit f
 | target | specification | measured | source |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | PASS at the locked outline (setup +10.4 ps at SS, hold +5.8 ps at FF, drc, lvs, ir, gatesim, equiv, die-area goal); clock latency 227.8 ps and skew 27.5 ps at SS (run 030) | layout run 030 rebuilt in run 033 (files of f98df79), sign-off run 033 |
-| top sign-off, present RTL | SIGNOFF PASS | not signed off: no detailed route; run 035g through the global route (setup -94.2 ps at placement on 1,772 endpoints, TNS -76.3 ns, ideal clocks; -83.2 ps and TNS -54.3 ns where the tree step's repair ended; -74.6 ps, TNS -21.1 ns and hold +4.9 ps after the global route's repair, no overflow) | runs 035g (files of 9b04cf5) and 035f (files of ad68b21), flow of d42fa86 |
+| top sign-off, present RTL | SIGNOFF PASS | not signed off: no detailed route; run 036d through the global route: placement repair ended at +0.8 ps with no failing endpoint (ideal clocks), no failing endpoint after the tree step and its link hold trim (hold +4.5 ps), global route with no overflow, then setup +6.9 ps (TNS 0) and hold +4.9 ps after repair and the link hold trim on the route's parasitics | run 036d (files of 31c0803); runs 036b and 036c |
 | top sign-off, run 031, earlier RTL | SIGNOFF PASS | not signed off: slack (setup -30.1 ps at SS on 79 endpoints, hold -10.8 ps at FF on 10), electrical (82 slew pins at SS) and clocks (39 register clock pins up to 133.3 ps at TT on one leaf) open; lvs, ir, routing, equiv, rtl and the rest pass; drc, mutants and the goals did not report | run 031 (layout from the files of 96debf7, sign-off at fc8cda8) |
 | top ECO, run 032, earlier RTL | SIGNOFF PASS | a try on run 031 met setup (+10.7 ps at SS) and hold (+4.3 ps at FF) and sign-off passed slack, electrical, clocks and gatesim on it, but lvs found 190 shorts from a fault in the held-wire route, since fixed; the fixed stage has not finished on any layout | run 032 (files of e94d41a) |
-| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | present RTL: -94.2 ps at placement, -83.2 ps at the end of the tree step's repair, -74.6 ps at global route (run 035g); earlier RTL: -30.1 ps at SS routed (run 031) | runs 035 and 031 |
-| link ports | flops with no logic to the pin, 375 ps inside the copy | input registers take their pins with no reset gate since f3faac8: `make link-ports` passes on the synthesized top (544 bits, only buffers between pin and register; 12 gated bits on the earlier RTL) and the floorplan check's link-path item passes on run 035g's placed top; outputs straight from the register's QN; registers n 7.9 and s 7.1 um from their pins, e 11.1 and w 11.8 um past the tile column, that is about 135 um from their pins (run 035g placed); 375 ps inside is held by 534 ps outside in the function SDC since cdf4ff8, which sign-off has not yet checked on a routed top | run 035g, make link-ports |
+| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | present RTL: no failing endpoint at placement or after the tree, +6.9 ps after the global route's repair (run 036d, flow estimate); run 035g before the RTL changes of ab83969: -74.6 ps at global route; earlier RTL: -30.1 ps at SS routed (run 031) | runs 036, 035 and 031 |
+| link ports | flops with no logic to the pin, 375 ps inside the copy | input registers take their pins with no reset gate since f3faac8: `make link-ports` passes on the synthesized top (544 bits, only buffers between pin and register; 12 gated bits on the earlier RTL) and the floorplan check's link-path item passes on run 036d's placed top; outputs straight from the register's QN; registers n 5.1 and s 4.8 um from their pins, e 9.3 and w 8.0 um past the tile column, that is about 135 um from their pins, with their repeaters in the middle channel (run 036d placed); 375 ps inside is held by 534 ps outside in the function SDC since cdf4ff8, which sign-off has not yet checked on a routed top | run 036d, make link-ports |
 | sustained MLP rate, dense workload | at least 870 edges per kcycle on the specification's dense workload (particles spread through one cell, neighbors' halo sums during the walk) | 593 (96,328 edges in 162,224 cycles): missed, listed in signoff/pending | bench `+test=dense`, CI |
 | broadcast rate, sparse workload | at least 7,800 pairs per kcycle | 7,870 | bench `+test=sparse`, CI |
-| size | about 233,000 cells as placed (requirements); about 454,000 routed after the specification's size correction | earlier RTL: about 453,700 routed, fill and decap aside (8 x 43,344 + 106,907, taps included); present RTL: 119,424 placed top cells before the tree (run 035g) | runs 026 and 035g |
+| size | about 233,000 cells as placed (requirements); about 454,000 routed after the specification's size correction | earlier RTL: about 453,700 routed, fill and decap aside (8 x 43,344 + 106,907, taps included); present RTL: 117,765 placed top cells before the tree (run 036d) | runs 026 and 036d |
 | tile cells (locked ceiling) | 54,000, synthesis at most 1.5 x | 36,282 at synthesis (sign-off) | run 033 |
-| top cells (locked ceiling) | 73,000 at synthesis, corrected at RTL freeze from the first estimate of 17,000 | 100,510 logic cells (111,357 with buffers and ties), within sign-off's ceiling of 1.5 x (size check PASS) | sign-off size check on run 035a's synthesis (files of ad68b21) |
+| top cells (locked ceiling) | 73,000 at synthesis, corrected at RTL freeze from the first estimate of 17,000 | 100,259 logic cells (111,219 with buffers and ties, 23,324 registers), within sign-off's ceiling of 1.5 x (size check PASS) | sign-off size check on the synthesis of ab83969 |
 | outline | square, whole number of 50 um bump pitches; locked die-area goals 122,500 um2 and 10,066 um2 | built: 350 x 350 um (122,500 um2), tiles 125.712 x 79.92 um (10,047 um2), spine 96.4 um | run 033 |
-| utilization | 60% per tile, 52% at the top | tile 59.1% (sign-off); top 62.2% of its spine at placement, floorplan check FAIL (earlier RTL: 47.3%, run 028) | runs 033, 035g and 028 |
+| utilization | 60% per tile, 52% at the top | tile 59.1% (sign-off); top 61.6% of its spine at placement, floorplan check FAIL (earlier RTL: 47.3%, run 028) | runs 033, 036d and 028 |
 | channels between tiles | at most 10 um | 2.016 um, 9.984 um at mid-height | run 033, floorplan check |
 | clock insertion and skew | 600 ps and 100 ps flat (tile share 300 ps) | earlier RTL: run 027 routed, at SS, insertion 774.8 ps, skew 246.1 ps, tile pins 89.1 ps apart, top 94.9 ps after the tiles (all seven items missed at SS, three at FF); run 030 at global route (flow estimate): insertion 498.1 ps, flat skew 85.3 ps, all within budget | run 028 on run 027; run 030 |
 | flat timing | met across the hierarchy | earlier RTL: func setup -43.3 ps at SS, hold -8.1 ps at SS and -24.1 ps at FF; shift hold -31.5 ps at FF | run 028 on run 027 |
@@ -70,7 +74,7 @@ Figures marked "earlier RTL" were measured on layouts of the RTL before commit f
 | Liberty port arcs | within 10 ps of the routed netlist | tile views: 488 of 488 arcs at SS, TT and FF, worst 4.4 ps; earlier RTL's macro models: 1,748 arcs at each corner, largest difference 0.0 ps | runs 028 and 029 |
 | coverage | 90% of lines and branches | passes on both levels (sign-off coverage check) | CI |
 | mutants | the sign-off command's bars | top passes, four older survivors left; tile passes | CI |
-| scan | 2 chains per tile, 2 at the top, shift intact | earlier RTL: 18 chains shift intact on the routed top (16 x 2,882, 2 x 8,720); present RTL: top chains of 11,651 flops each on the placed top, shift not run | run 028 on run 027; run 035g |
+| scan | 2 chains per tile, 2 at the top, shift intact | earlier RTL: 18 chains shift intact on the routed top (16 x 2,882, 2 x 8,720); present RTL: top chains of 11,662 flops each on the placed top, shift not run | run 028 on run 027; run 036d |
 | control outputs after reset | none unknown (four-state) | earlier RTL: none on the routed tile (4 of 4) and the routed top (18 of 18); not run on the present RTL | run 028 on run 027 |
 | idle standard-cell power | at most 15% of sustained at TT | earlier RTL: 6.32% (7.5 mW idle against 119.2 mW sustained); not run on the present RTL | run 028 on run 027 |
 | pin matching | opposite edges at the same offset, layer and order | 4 x 68 pairs match, 350 um = 7 bump pitches | run 033, floorplan check |
@@ -90,8 +94,11 @@ Closed:
   halo-sum index and link input registers without a reset gate. Since commit 3a876e0 (and 2e2e5a3 for the
   result buffers), phase registers for each link and front registers at the local queues' heads; since commit
   ad68b21 a two-flit skid stage behind each local queue and a two-entry output stage in each result buffer, and
-  since 9b04cf5 home cell ends written a cycle late, with the same latencies; the new assertions were each seen
-  to fail on a mutated copy. Each mend has a bench run that failed before it
+  since 9b04cf5 home cell ends written a cycle late, and since ab83969 the send engine's read-ahead of the
+  scanned cell's end, the region tables' clear a cycle after begin and five kept phase copies, with the same
+  latencies; the new assertions were each seen to fail on a mutated copy, and since e76f648 the bench checks
+  every node packet that the macro sends against the records loaded with its cell. Each mend has a bench run
+  that failed before it
   (`done_wait`, `config`, `boundary`, `timesteps`, `same_particle`) and `make link-ports` in CI. Reference model,
   the link protocol model with the waiting queue and, as a second configuration that must deadlock, the single
   local queue (`make model`). Both benches pass with coverage and mutants in CI, and the region tables' proof
@@ -100,21 +107,14 @@ Closed:
 
 Open (the sign-off and layout check items also in `signoff/pending`):
 
-- The top of the present RTL is not laid out past its global route, and its timing is not met. Run 035g
-  (commit 9b04cf5) places at -94.2 ps on 1,772 endpoints (TNS -76.3 ns), its tree step's repair ended at
-  -83.2 ps on 1,403 endpoints (TNS -54.3 ns), and its global route has no overflow and reads -74.6 ps (TNS
-  -21.1 ns) and hold +4.9 ps after repair (run 035f, of commit ad68b21: -134.2 ps). The worst paths
-  run from the sequencer's phase copies and the links' skid stages through a waiting queue's head select and
-  the dispatch into the region tables, whose registers and logic spread over 180 um of the spine, and the
-  tables' clear follows the begin command's decode through the same logic. The skid and output stages removed
-  run 034's misses at the front registers, and the keep-out the detours through the end rows (run 035a:
-  -252.0 ps at placement without it); part of the gain from 035f to 035g is the placement's own variation. A
-  known next step is a register between the dispatches' store events and the region tables (the store
-  addresses, the tables' proof and the readers' timing change with it, not yet worked out). No detailed route,
-  ECO or sign-off has run on the present RTL.
-- The top's utilization: 62.2% of the spine at placement against 52% (run 035g), since the waiting queues, the
-  ten-run region tables and the link and result-buffer stages sit in the locked 350 um outline; with the
-  keep-out, 153 um2 of the top's cells stand outside the spine, most of them port and repair buffers.
+- The top of the present RTL is not laid out past its global route. Run 036d (commit 31c0803) has no failing
+  endpoint at placement or after the tree step in the flow's own estimate, and its global route reads setup +6.9 ps and hold +4.9 ps after repair. No detailed
+  route, ECO or sign-off has run on the present RTL, so its timing at sign-off is not known. The e and w link
+  outputs, whose registers stand at the spine's edge about 135 um from their pins, were the last paths that
+  run 036c's global-route repair worked on (-16.6 ps on link_w_out_data[10]).
+- The top's utilization: 61.6% of the spine at placement against 52% (run 036d), since the waiting queues, the
+  ten-run region tables and the link and result-buffer stages sit in the locked 350 um outline; the e and w
+  port buffers and their repeaters stand in the middle channel, outside the spine.
 - The dense rate: 593 edges per kcycle on the specification's dense workload against 870 (each tile accepts
   different records, so the broadcast stops whenever one tile's edge FIFO is full while the others run dry, and
   the neighbors' halo sums take scatter-add cycles during the walk).
