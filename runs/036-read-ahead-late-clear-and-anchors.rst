@@ -171,7 +171,10 @@ and trim (route parasitics)    TNS -21.1 ns,                       TNS -103.7 ps
   (TNS -12.6 ns) and hold -25.6 ps. The setup repair reached its 20 ps margin on every endpoint in 1,417 s;
   the hold repairs added 174 and 211 buffers; the trim took 18 off 17 link input paths. At the end of the
   step: setup +6.9 ps (TNS 0) and hold +4.9 ps, on the step's own parasitics. The incremental routes after
-  the repairs and the trim wrote no congestion report.
+  the repairs and the trim wrote no congestion report. The floorplan check on its global-route database
+  (``make check-top CHECK_ODB=5_1_grt.odb``): link-paths (only buffers between every link pin and its
+  register), link-registers and both scan chains (11,662 flops each, 0 outside a chain) pass; utilization
+  reads 65.1% of the spine (21,679 um2, 128,195 cells) with the tree's and the repairs' buffers.
 
 Not done in this run: detailed route, ECO, finish and sign-off of 036d, and the checks that need a routed
 top (flat timing, scan shift, four-state, idle power, the link pair margins). 036d's databases are kept
