@@ -81,7 +81,7 @@ final: | $(BUILD)
 # -23.4 ps on 66 endpoints.
 top-global-route: $(top_results)/5_1_grt.odb
 
-$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb $(FLOW_DIR)/emt_top/global_route.tcl
+$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb $(FLOW_DIR)/emt_top/global_route.tcl $(FLOW_DIR)/emt_top/guide_route.tcl
 	$(call orfs,emt_top) run RUN_SCRIPT=$(FLOW_DIR)/emt_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
 	  SETUP_SLACK_MARGIN=20 TNS_END_PERCENT=100
 

@@ -2,6 +2,7 @@
 # The stock step ends with an incremental route that stops on any overflow (GRT-0116), even where the main route
 # was allowed to finish with a few overflowed cells. This step routes, repairs slew, load and timing on the global
 # route's parasitics when SKIP_INCREMENTAL_REPAIR is 0, and lets the incremental routes finish over congestion too.
+# The guides come from one more route of the repaired netlist (flow/emt_top/guide_route.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -50,6 +51,9 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
 }
+
+# The detailed router's guides come from a last route with heavier adjustments on M2 and M3
+source $::env(FLOW_DIR)/emt_top/guide_route.tcl
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -3,6 +3,13 @@
 # net is routed and 5_2_route.odb. The router treats the snapshot's wires as its initial routing and from there
 # repairs the violations that they hold; its own passes write snapshots into a new folder, so that a resume can be
 # resumed. It fails when there is no snapshot, or when the snapshots belong to another global route.
+#
+# The router starts its schedule again at pass 0, and on a database that holds wires its first three passes rip up
+# incrementally, which checks every clip and reroutes nothing. Its single-step mode (-single_step_dr and
+# drt::step_dr) cannot take the schedule up at a later pass in this OpenROAD build: a step at the router's pass 0
+# aborts on such a database (its boundary-pin table is built only by the full route), and a later step skips
+# every clip, since the router reads no violation markers from the database, although the snapshot holds them
+# (998 on the tile's pass 2). Both were tried on the tile (run 038).
 source $::env(SCRIPTS_DIR)/load.tcl
 set snap_root $::env(RESULTS_DIR)/route_snapshots
 if {![file exists $snap_root/5_1_grt.md5]} {
