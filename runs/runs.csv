@@ -72,3 +72,8 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 037,2026-12-27,emt_top,5_2_route_037a_pass0,,,,,56155,,,31c0803
 037,2026-12-27,emt_top,5_2_route_037a_pass1_stopped,,,,,10187,,,31c0803
 037,2026-12-27,emt_top,5_1_grt_037c_adjust_only,,,,0,,,,31c0803
+038,2026-12-27,emt_top,5_1_grt_038a_stopped_in_hold_repair,-1.5,-2.8,-18.8,0,,,,uncommitted
+038,2026-12-27,emt_top,5_1_grt_038b_guides,-31.0,-803.3,-48.6,0,,,,79e534f
+038,2026-12-27,emt_top,5_2_route_038c_pass0,,,,,44200,,,79e534f
+038,2026-12-27,emt_top,5_2_route_038c_pass1,,,,,6000,,,79e534f
+038,2026-12-27,emt_top,5_2_route_038c_pass2,,,,,4499,,,79e534f

@@ -8,8 +8,8 @@
 # incrementally, which checks every clip and reroutes nothing. Its single-step mode (-single_step_dr and
 # drt::step_dr) cannot take the schedule up at a later pass in this OpenROAD build: a step at the router's pass 0
 # aborts on such a database (its boundary-pin table is built only by the full route), and a later step skips
-# every clip, since the router reads no violation markers from the database, although the snapshot holds them
-# (998 on the tile's pass 2). Both were tried on the tile (run 038).
+# every clip, since the router reads no violation markers from the database (the snapshots hold none, except that
+# of a route's last pass). Both were tried on the tile (run 038).
 source $::env(SCRIPTS_DIR)/load.tcl
 set snap_root $::env(RESULTS_DIR)/route_snapshots
 if {![file exists $snap_root/5_1_grt.md5]} {

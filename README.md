@@ -32,11 +32,16 @@ spine's edge without the design repair's repeaters (commits ab83969 to 31c0803).
 ends its placement repair at +0.8 ps with no failing endpoint, and has no failing endpoint after the tree step
 (hold +4.5 ps) in the flow's own estimate. Its global route ends with no overflow and, after repair and the link
 hold trim, reads setup +6.9 ps (TNS 0) and hold +4.9 ps on the global route's parasitics
-(runs/036-read-ahead-late-clear-and-anchors.rst). Its detailed route (run 037,
-runs/037-top-detailed-route-stopped-and-route-snapshots.rst) was stopped after two of the router's passes, which
-took 3 h 29 min at 10 threads and left 10,187 violations, 81% of them on M2 and M3 after the first pass; since
-commit b652aaa the router writes a snapshot after each pass, from which `make -f flow/Makefile top-route-resume`
-carries a stopped route on. In this README the bench, coverage and mutant figures come
+(runs/036-read-ahead-late-clear-and-anchors.rst). Since commit 79e534f the flow's global-route step ends
+with a last route of the repaired netlist with heavier layer adjustments on M2 and M3 (0.55 and 0.45, 0.15 on M5
+to M7), whose guides the detailed router follows (flow/emt_top/guide_route.tcl). Run 038
+(runs/038-top-guide-route-and-detailed-route.rst) ran that route on 036d's repaired database: no overflow, M2's
+demand down by a third, and on its parasitics setup -31.0 ps and hold -48.6 ps at FF, the hold misses from a
+spine clock leaf reached 69.5 ps later than on 036d's route. Its detailed route at 12 threads left 44,200
+violations after the first pass (1 h 01 min), against 56,155 on run 036d's own guides (run 037, 1 h 22 min at
+10 threads), 6,000 after the second and 4,499 after the third (1 h 30 min and 1 h 06 min), and was stopped
+there; since commit b652aaa the router writes a snapshot after each pass, from which
+`make -f flow/Makefile top-route-resume` carries a stopped route on. In this README the bench, coverage and mutant figures come
 from commit ab83969 (the bench check from e76f648), the size figures from the synthesis of ab83969, the
 placement, tree and global-route figures from run 036d unless marked otherwise, and the tile's sign-off from the
 files of f98df79.
@@ -46,7 +51,7 @@ read setup -30.1 ps at SS and hold -10.8 ps at FF on it, with slew and clock sle
 gate-level bench and the logic checks passing. Its figures, and those of runs 026 to 029 in the table, describe
 that earlier design and the flow that built it, not the present RTL. Sign-off is the machine's `signoff`
 command, which this project needs; only its SIGNOFF PASS counts as signed off. Records:
-runs/037-top-detailed-route-stopped-and-route-snapshots.rst, runs/036-read-ahead-late-clear-and-anchors.rst, runs/035-skid-stages-and-keep-out.rst, runs/034-top-front-registers-placed.rst, runs/033-mended-rtl-placed.rst, runs/032-top-eco-held-wire-route.rst, runs/031-top-detailed-route.rst,
+runs/038-top-guide-route-and-detailed-route.rst, runs/037-top-detailed-route-stopped-and-route-snapshots.rst, runs/036-read-ahead-late-clear-and-anchors.rst, runs/035-skid-stages-and-keep-out.rst, runs/034-top-front-registers-placed.rst, runs/033-mended-rtl-placed.rst, runs/032-top-eco-held-wire-route.rst, runs/031-top-detailed-route.rst,
 runs/030-new-tile-tree-and-top-trunk.rst and runs/028-top-signoff-and-eco-on-run-027.rst. Integration notes for
 the chip are in `doc/integration.rst`.
 
@@ -59,10 +64,10 @@ Figures marked "earlier RTL" were measured on layouts of the RTL before commit f
 | target | specification | measured | source |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | PASS at the locked outline (setup +10.4 ps at SS, hold +5.8 ps at FF, drc, lvs, ir, gatesim, equiv, die-area goal); clock latency 227.8 ps and skew 27.5 ps at SS (run 030) | layout run 030 rebuilt in run 033 (files of f98df79), sign-off run 033 |
-| top sign-off, present RTL | SIGNOFF PASS | not signed off: no finished detailed route (run 037 stopped after two router passes with 10,187 violations left, 3 h 29 min at 10 threads); run 036d through the global route: placement repair ended at +0.8 ps with no failing endpoint (ideal clocks), no failing endpoint after the tree step and its link hold trim (hold +4.5 ps), global route with no overflow, then setup +6.9 ps (TNS 0) and hold +4.9 ps after repair and the link hold trim on the route's parasitics | runs 036d (files of 31c0803) and 037; runs 036b and 036c |
+| top sign-off, present RTL | SIGNOFF PASS | not signed off: no finished detailed route (run 038 on the flow's guide route stopped after three router passes with 4,499 violations left, 3 h 45 min at 12 threads; run 037 on 036d's own guides stopped after two passes with 10,187 left); run 036d through the global route: placement repair ended at +0.8 ps with no failing endpoint (ideal clocks), no failing endpoint after the tree step and its link hold trim (hold +4.5 ps), global route with no overflow, then setup +6.9 ps (TNS 0) and hold +4.9 ps after repair and the link hold trim on the route's parasitics; on the guide route of run 038, setup -31.0 ps and hold -48.6 ps at FF, left for the ECO | runs 036d (files of 31c0803), 037 and 038 (flow of 79e534f); runs 036b and 036c |
 | top sign-off, run 031, earlier RTL | SIGNOFF PASS | not signed off: slack (setup -30.1 ps at SS on 79 endpoints, hold -10.8 ps at FF on 10), electrical (82 slew pins at SS) and clocks (39 register clock pins up to 133.3 ps at TT on one leaf) open; lvs, ir, routing, equiv, rtl and the rest pass; drc, mutants and the goals did not report | run 031 (layout from the files of 96debf7, sign-off at fc8cda8) |
 | top ECO, run 032, earlier RTL | SIGNOFF PASS | a try on run 031 met setup (+10.7 ps at SS) and hold (+4.3 ps at FF) and sign-off passed slack, electrical, clocks and gatesim on it, but lvs found 190 shorts from a fault in the held-wire route, since fixed; the fixed stage has not finished on any layout | run 032 (files of e94d41a) |
-| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | present RTL: no failing endpoint at placement or after the tree, +6.9 ps after the global route's repair (run 036d, flow estimate); run 035g before the RTL changes of ab83969: -74.6 ps at global route; earlier RTL: -30.1 ps at SS routed (run 031) | runs 036, 035 and 031 |
+| clock at the top | 937 ps, setup at SS with 5% OCV, 28 ps uncertainty | present RTL: no failing endpoint at placement or after the tree, +6.9 ps after the global route's repair (run 036d, flow estimate) and -31.0 ps on the guide route that the detailed router follows (run 038); run 035g before the RTL changes of ab83969: -74.6 ps at global route; earlier RTL: -30.1 ps at SS routed (run 031) | runs 038, 036, 035 and 031 |
 | link ports | flops with no logic to the pin, 375 ps inside the copy | input registers take their pins with no reset gate since f3faac8: `make link-ports` passes on the synthesized top (544 bits, only buffers between pin and register; 12 gated bits on the earlier RTL) and the floorplan check's link-path item passes on run 036d's placed top; outputs straight from the register's QN; registers n 5.1 and s 4.8 um from their pins, e 9.3 and w 8.0 um past the tile column, that is about 135 um from their pins, with their repeaters in the middle channel (run 036d placed); 375 ps inside is held by 534 ps outside in the function SDC since cdf4ff8, which sign-off has not yet checked on a routed top | run 036d, make link-ports |
 | sustained MLP rate, dense workload | at least 870 edges per kcycle on the specification's dense workload (particles spread through one cell, neighbors' halo sums during the walk) | 593 (96,328 edges in 162,224 cycles): missed, listed in signoff/pending | bench `+test=dense`, CI |
 | broadcast rate, sparse workload | at least 7,800 pairs per kcycle | 7,870 | bench `+test=sparse`, CI |
@@ -113,13 +118,14 @@ Open (the sign-off and layout check items also in `signoff/pending`):
 
 - The top of the present RTL is not laid out past its global route. Run 036d (commit 31c0803) has no failing
   endpoint at placement or after the tree step in the flow's own estimate, and its global route reads setup
-  +6.9 ps and hold +4.9 ps after repair. Its detailed route (run 037) was stopped after two passes (56,155, then
-  10,187 violations, mostly on M2 and M3; run 031's route had 35,527 and 5,141 and took 4 h 51 min in all), so
-  no ECO or sign-off has run on the present RTL and its timing at sign-off is not known. A resumed route spends
-  its first three passes in the router's incremental mode without progress (seen on the tile), so it pays only
-  from a snapshot after several passes. A global route of 036d with layer adjustments of 0.55 on M2 and 0.45 on
-  M3 (0.15 on M5 to M7) moved a third of M2's demand up with no overflow and 1.5% more wire (run 037c); it is
-  not yet in the flow. The e and w link
+  +6.9 ps and hold +4.9 ps after repair. The guide route of run 038 on that database, now the end of the flow's
+  global-route step, reads setup -31.0 ps and hold -48.6 ps at FF (a spine clock leaf 69.5 ps later), left for
+  the ECO. Run 038's detailed route left 44,200, 6,000 and 4,499 violations after its first three passes and was stopped there, its snapshot of pass 2 kept for
+  `top-route-resume` (run 037 on 036d's own guides: 56,155, then 10,187; run 031's
+  route had 35,527 and 5,141 and took 4 h 51 min in all), so no ECO or sign-off has run on the present RTL and
+  its timing at sign-off is not known. A resumed route spends its first three passes in the router's
+  incremental mode without progress (1,089 violations three times in 47 min on the tile), and the router's
+  single-step mode cannot take the schedule up at a later pass in this OpenROAD build (run 038). The e and w link
   outputs, whose registers stand at the spine's edge about 135 um from their pins, were the last paths that
   run 036c's global-route repair worked on (-16.6 ps on link_w_out_data[10]).
 - The top's utilization: 61.6% of the spine at placement against 52% (run 036d), since the waiting queues, the
@@ -170,7 +176,7 @@ KLayout and rumur (installed by `make model`).
 | `make images` | placement pictures of both levels |
 | `make signoff` | both levels to GDS with the top's ECO, `signoff run` on each, then the scan shift, four-state, layout and idle power checks |
 | `make scan-shift`, `make four-state`, `make layout-checks`, `make idle-power` | the project's own scan shift and four-state simulations, layout checks (with the scan port proof) and idle power on the final databases |
-| `make -f flow/Makefile top-route-resume` | carries a stopped detailed route of the top on from the last pass snapshot that it wrote, then the fill-cell and route steps; it refuses snapshots of another global route |
+| `make -f flow/Makefile top-route-resume` | carries a stopped detailed route of the top on from the last pass snapshot that it wrote, then the fill-cell and route steps; it refuses snapshots of another global route, and the router starts its schedule again with three passes that only check the snapshot's wires |
 | `make -f flow/Makefile top-eco` | the top's timing ECO on the routed database in two rounds (part of `make final`), each routing only the nets that it changed |
 | `make array-bench` | four copies of the macro in a 2 x 2 array against the reference model, and the bench's own bad inputs (in CI) |
 | `make handoff`, `make abutment-check` | the macro's hand-off views with their checks, and the 2 x 2 abutment check on its GDS and LEF |
