@@ -50,9 +50,11 @@ if {$mode eq "func"} {
 }
 
 # Boundary drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The macro's model (scripts/handoff/write_model.tcl) is written with no driving cell on any input, since
+# write_timing_model counts a driver's delay into every arc, and the chip times its own drivers into the pins.
 set_load 5 [all_outputs]
 if {![info exists ::env(EMT_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
 

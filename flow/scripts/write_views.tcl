@@ -1,7 +1,8 @@
 # Views of the placed tile for the top: the Liberty model of the one corner loaded here, and the abstract LEF
 # We write each corner in a session of its own, because with both corners loaded the fast model takes the slow
-# clock-to-output. The constraints are read with EMT_VIEWS set, which leaves the clock port undriven, because
-# write_timing_model would otherwise count the driver's delay into every arc.
+# clock-to-output. The constraints are read with EMT_VIEWS set, which leaves every input undriven, the clock port
+# too, because write_timing_model would otherwise count the driver's delay into every arc. The inputs' slew is
+# then ideal, which makes the scalar hold constraints the harder of the two and the setup constraints the easier.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -6,8 +6,8 @@ set sdc_file [readable [setting HANDOFF_SDC]]
 set model [setting HANDOFF_MODEL]
 
 # Constraints of the flow, which time both modes at the functional period with scan_en free, so the model keeps
-# the arcs of scan_en and the scan ports. EMT_VIEWS leaves the clock port undriven, because write_timing_model
-# would count the driver's delay into every arc.
+# the arcs of scan_en and the scan ports. EMT_VIEWS leaves every input undriven, the clock port too, because
+# write_timing_model would count the driver's delay into every arc.
 unset -nocomplain ::env(SIGNOFF_MODE)
 set ::env(EMT_VIEWS) 1
 set ::clock_tree_built 1
