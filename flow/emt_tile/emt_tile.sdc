@@ -35,9 +35,9 @@ if {$mode eq "func"} {
 
 # Boundary drivers and loads
 # The views (flow/scripts/write_views.tcl) are written with no driving cell on any input: write_timing_model
-# counts a driver's delay into every arc, which made the fast view's hold constraints too easy by up to 8.5 ps on
-# the data inputs and 21.3 ps on a scan input (placed tile of run 039), and the top times its own drivers into
-# the tile's pins.
+# counts a driver's delay into every arc, while the top times its own drivers into the tile's pins. On the routed
+# tile of run 039 the drivers made every hold constraint of the fast view 2.3 to 6.3 ps easier (up to 21.3 ps on
+# a scan input of the placed tile, whose port nets have no buffer yet).
 set_load 5 [all_outputs]
 if {![info exists ::env(EMT_VIEWS)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]

@@ -19,7 +19,6 @@ set spef [string map $corner_names [setting CHECK_TILE_SPEF]]
 set view [string map $corner_names [setting CHECK_VIEW]]
 set tolerance 10.0
 set nominal_load 5.0
-set driver BUFx2_ASAP7_75t_R
 
 # Liberty view: every timing group of every pin, with its tables. Anything the reader does not know stops it.
 proc read_view {file} {
@@ -111,8 +110,9 @@ read_corner_libraries $corner
 read_verilog $netlist
 link_design emt_tile
 
-# Conditions of the views: the clock pin's edge as time 0, no derate or uncertainty, inputs driven as in the
-# tile's constraints, every output loaded as in the constraints.
+# Conditions of the views: the clock pin's edge as time 0, no derate or uncertainty, every input undriven (ideal
+# slew, as flow/scripts/write_views.tcl writes them since the views count no driver), every output loaded as in
+# the constraints.
 create_clock -name clk -period 937 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set inputs {}
@@ -128,7 +128,6 @@ foreach port [get_ports *] {
     lappend outputs $name
   }
 }
-set_driving_cell -lib_cell $driver -pin Y [get_ports $inputs]
 set_input_delay 0 -clock clk [get_ports $inputs]
 
 # Pins on both sides
@@ -296,8 +295,8 @@ puts [format "view arcs: note: netlist clock latency to the registers %.1f to %.
   [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
 
 set ok [expr {[llength $misses] == 0 && $compared > 0}]
-puts [format "view arcs: %s %d arcs compared, largest difference %.1f ps (%s), limit %.0f ps; inputs driven by %s, outputs at %.0f fF beside the pin's own capacitance" \
-  [expr {$ok ? "PASS" : "FAIL"}] $compared $worst $worst_item $tolerance $driver $nominal_load]
+puts [format "view arcs: %s %d arcs compared, largest difference %.1f ps (%s), limit %.0f ps; inputs undriven, outputs at %.0f fF beside the pin's own capacitance" \
+  [expr {$ok ? "PASS" : "FAIL"}] $compared $worst $worst_item $tolerance $nominal_load]
 foreach miss $misses {
   puts "view arcs: off $miss"
 }
