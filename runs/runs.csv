@@ -77,3 +77,10 @@ run,date,level,stage,WNS,TNS,hold,overflow,DRC,area,cells,commit
 038,2026-12-27,emt_top,5_2_route_038c_pass0,,,,,44200,,,79e534f
 038,2026-12-27,emt_top,5_2_route_038c_pass1,,,,,6000,,,79e534f
 038,2026-12-27,emt_top,5_2_route_038c_pass2,,,,,4499,,,79e534f
+039,2026-12-27,emt_tile,signoff,10.4,0,5.8,0,0,5771,,b45ddc9
+039,2026-12-27,emt_top,3_place_039b,3.1,0.0,,,,,117762,b45ddc9
+039,2026-12-28,emt_top,4_cts_039b,-0.03,0.0,,,,,,b45ddc9
+039,2026-12-28,emt_top,5_1_grt_039b_repaired,15.6,0.0,5.0,0,,,,b45ddc9
+039,2026-12-28,emt_top,5_1_grt_039b_guides,-18.9,-99.5,-19.6,0,,,,b45ddc9
+039,2026-12-28,emt_top,5_2_route_039b_pass0,,,,,43475,,,b45ddc9
+039,2026-12-28,emt_top,5_2_route_039b_pass1,,,,,5936,,,b45ddc9
