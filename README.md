@@ -17,44 +17,27 @@ commit b45ddc9 its views for the top are written with no driving cell on any inp
 counts a driver's delay into every arc: on the routed tile the drivers made each hold constraint of the fast view
 2.3 to 6.3 ps easier (runs/039-rebuild-and-undriven-views.rst).
 
-The top is not signed off, and no routed top of its present RTL exists. Since commit f3faac8 each link has a
-waiting queue of eight flits, so that halo sums pass a packet that waits for the macro to become idle; each halo
-region fills two stacks by return distance and holds ten runs on n and s, so that the schedule with record hop
-count 1 stores every record; the halo-sum index is held in 10 bits; and the link input registers take their
-pins with no reset gate. Since commit cdf4ff8 the top's SDC gives the link ports 534 ps outside, so that
-sign-off holds each copy to the 375 ps inside that two abutted copies need. For timing, the present RTL hands
-each link's local queue to the top through a two-flit skid stage whose ready is a flop, reads each force result
-buffer from a two-entry output stage, writes the home cell ends a cycle after their record (commits ad68b21 and
-9b04cf5), and, since commit ab83969, reads the send engine's scanned cell end a cycle ahead from a registered
-cell index, clears the region tables a cycle after begin from a register, and keeps five phase copies apart in
-synthesis; every documented latency is kept. The flow keeps global placement within 20 um of the spine (since
-d42fa86), holds the n and s transmitter output registers at their pins through global placement, takes the hold
-repair's excess buffers off the link inputs after each hold repair, and packs the e and w link registers at the
-spine's edge without the design repair's repeaters (commits ab83969 to 31c0803). Run 036d, the present files
-(commit 31c0803; the bench check of e76f648 changes no layout), fills 61.6% of the spine against the 52% limit,
-ends its placement repair at +0.8 ps with no failing endpoint, and has no failing endpoint after the tree step
-(hold +4.5 ps) in the flow's own estimate. Its global route ends with no overflow and, after repair and the link
-hold trim, reads setup +6.9 ps (TNS 0) and hold +4.9 ps on the global route's parasitics
-(runs/036-read-ahead-late-clear-and-anchors.rst). Since commit 79e534f the flow's global-route step ends
-with a last route of the repaired netlist with heavier layer adjustments on M2 and M3 (0.55 and 0.45, 0.15 on M5
-to M7), whose guides the detailed router follows (flow/emt_top/guide_route.tcl). Run 038
-(runs/038-top-guide-route-and-detailed-route.rst) ran that route on 036d's repaired database: no overflow, M2's
-demand down by a third, and on its parasitics setup -31.0 ps and hold -48.6 ps at FF, the hold misses from a
-spine clock leaf reached 69.5 ps later than on 036d's route. Its detailed route at 12 threads left 44,200
-violations after the first pass (1 h 01 min), against 56,155 on run 036d's own guides (run 037, 1 h 22 min at
-10 threads), 6,000 after the second and 4,499 after the third (1 h 30 min and 1 h 06 min), and was stopped
-there; since commit b652aaa the router writes a snapshot after each pass, from which
-`make -f flow/Makefile top-route-resume` carries a stopped route on. The build folder was empty when run 039
-began, so run 038's snapshot was lost, and run 039 rebuilt both levels from the files of commit b45ddc9: the
-top's placement repair ends at +3.1 ps (TNS 0), its global-route step reads setup +15.6 ps and hold +5.0 ps after
-repair and the link hold trim, and its guide route setup -18.9 ps (18 endpoints, the e and w link inputs worst)
-and hold -19.6 ps at FF (21 scan inputs, the worst clocked from a leaf net that spans 44.5 um), all with no
-overflow. Its detailed route at 12 threads left 43,475 violations after the first pass (56 min) and 5,936 after
-the second (1 h 22 min), and was stopped there; a resume from that pass's snapshot would save nothing over a
-fresh route (runs/039-rebuild-and-undriven-views.rst). In this README the bench, coverage and mutant figures come
-from commit ab83969 (the bench check from e76f648), the size figures from the synthesis of ab83969, the
-placement, tree and global-route figures from runs 036d (files of 31c0803) and 039b (files of b45ddc9) as marked,
-and the tile's sign-off from run 039a (files of b45ddc9).
+The top is not signed off, and no routed top of its present RTL exists. The present RTL has a waiting queue of
+eight flits on each link, two stacks and ten runs in the n and s halo regions, a 10-bit halo-sum index and link
+input registers with no reset gate (since commit f3faac8), with the timing stages of commits ad68b21 to ab83969
+and every documented latency kept; its top SDC gives the link ports 534 ps outside (since cdf4ff8), so that
+sign-off holds each copy to the 375 ps inside that two abutted copies need. The flow's global-route step ends
+with a guide route with heavier layer adjustments on M2 and M3 (flow/emt_top/guide_route.tcl), and the detailed
+router writes a snapshot after each pass, from which `make -f flow/Makefile top-route-resume` carries a stopped
+route on after three passes that reroute nothing.
+
+The latest layout of the present RTL is run 039b (files of commit b45ddc9, on the tile of run 039a), built to its
+global route: cells fill 61.6% of the spine against the 52% limit, placement repair ends at +3.1 ps (TNS 0), the
+global-route step reads setup +15.6 ps and hold +5.0 ps after repair and the link hold trim, and its guide route
+setup -18.9 ps (18 endpoints, the e and w link inputs worst) and hold -19.6 ps at FF (21 scan inputs, the worst
+clocked from a leaf net that spans 44.5 um), with no overflow, in the flow's own estimate. Its detailed route at
+12 threads left 43,475 violations after the first pass (56 min) and 5,936 after the second (1 h 22 min), and was
+stopped there; a full route takes about five hours (runs/039-rebuild-and-undriven-views.rst).
+
+In this README the bench, coverage and mutant figures come from commit ab83969 (the bench check from e76f648),
+the size figures from the synthesis of ab83969, the placement, tree and global-route figures from runs 036d
+(files of 31c0803) and 039b (files of b45ddc9) as marked, and the tile's sign-off from run 039a (files of
+b45ddc9).
 
 The last routed top, run 031, is of the RTL before these changes (files of commit 96debf7). The sign-off command
 read setup -30.1 ps at SS and hold -10.8 ps at FF on it, with slew and clock slew open and LVS, IR, routing, the
